@@ -39,7 +39,7 @@ endef
 .PHONY: model tech synth floorplan floorplan_init scan tap pdn place_gp place check-floorplan ci clean
 
 tech:
-	$(call stage,$(TECH_DIR)/layer_rc.tcl,flow/tech/setup.tcl,tclsh flow/tech/setup.tcl $(TECH_DIR) 2>&1 | tee $(LOG_DIR)/0_tech.log)
+	$(call stage,$(TECH_DIR)/layer_rc.tcl,flow/tech/setup.tcl $(wildcard flow/tech/layer_rc_fit.csv),tclsh flow/tech/setup.tcl $(TECH_DIR) 2>&1 | tee $(LOG_DIR)/0_tech.log)
 
 synth: tech
 	$(call stage,$(BUILD_DIR)/1_synth.v,$(SYNTH_INPUTS),$(MAKE) --no-print-directory do-synth 2>&1 | tee $(LOG_DIR)/1_synth.log)
@@ -73,6 +73,7 @@ ci:
 	$(MAKE) --no-print-directory place_gp
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_1_place_gp.odb --out build/signoff/ci-early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-cases
 
 model:
 	$(MAKE) -C models

@@ -12,8 +12,11 @@ set congestion_iterations 100
 set setup_margin_ps $setup_guard_band(global_route)
 set hold_margin_ps 10
 set max_utilization 75
+# Each move at global route costs about 15 s, because the routes of the
+# touched nets are redone. The worst path is repaired here within a budget,
+# and what is left goes to the routed database.
 set repair_tns_percent 1
-set repair_max_iterations 600
+set repair_max_iterations 50
 
 # detailed route
 set route_end_iteration 64

@@ -17,5 +17,10 @@ write_verilog -remove_cells [concat $fill_cells TAPCELL*] [file join $build_dir 
 report_cells 6_final
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+
+# The extraction is timed only once it is read back as SPEF: straight after
+# extract_parasitics the nets carried no wire capacitance.
+write_spef [file join $build_dir 6_final.spef]
+read_spef [file join $build_dir 6_final.spef]
 report_corner_timing 6_final
 report_clock_skew -digits 1

@@ -221,15 +221,78 @@ foreach {stage margin} $guard_bands {
 write_generated guard_bands.tcl $guard_lines
 
 # layer rc
-set rc_lines [list "# M1 to M7, vias and wire estimates: the platform's setRC.tcl (its own correlation fit)"]
+set platform_rc {}
 foreach line [split [read_text [file join $platform_dir setRC.tcl]] \n] {
   if {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
-    lappend rc_lines [string trim $line]
+    lappend platform_rc [string trim $line]
   }
 }
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  if {[lsearch -glob $rc_lines "*-layer $layer *"] < 0} {
+  if {[lsearch -glob $platform_rc "*-layer $layer *"] < 0} {
     error "setRC.tcl gives no figures for $layer"
+  }
+}
+
+# The fit table gives ohm/um and fF/um. set_layer_rc takes the Liberty units
+# per um, kohm and fF in this kit.
+set fit_table [file join [file dirname [info script]] layer_rc_fit.csv]
+set fit {}
+if {[file exists $fit_table]} {
+  set fit_lines [split [string trim [read_text $fit_table]] \n]
+  set fit_source [string trim [string range [lindex $fit_lines 0] 1 end]]
+  if {[lindex $fit_lines 1] ne "layer,resistance_ohm_per_um,capacitance_ff_per_um,signal_um,clock_um"} {
+    error "unexpected columns in $fit_table"
+  }
+  foreach line [lrange $fit_lines 2 end] {
+    lassign [split $line ,] layer resistance capacitance signal_um clock_um
+    foreach value [list $resistance $capacitance $signal_um $clock_um] {
+      if {![string is double -strict $value] || $value < 0} {
+        error "bad figure in $fit_table: $line"
+      }
+    }
+    if {$resistance <= 0 || $capacitance <= 0} {
+      error "zero figure in $fit_table: $line"
+    }
+    dict set fit $layer [list [expr {$resistance / 1000.0}] $capacitance $signal_um $clock_um]
+  }
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    if {![dict exists $fit $layer]} {
+      error "$fit_table has no $layer"
+    }
+  }
+}
+
+if {[dict size $fit] == 0} {
+  set rc_lines [list "# M1 to M7, vias and wire estimates: the platform's setRC.tcl (its own correlation fit)"]
+  lappend rc_lines {*}$platform_rc
+} else {
+  # Signal and clock wire figures are the means of the fitted layers,
+  # weighted by the routed length of each kind of net on each layer.
+  set rc_lines [list "# M2 to M7: fitted to OpenRCX, layer_rc_fit.csv $fit_source" \
+    "# M1 and vias: the platform's setRC.tcl"]
+  foreach line $platform_rc {
+    if {[regexp {^set_layer_rc -layer (M\d)\s} $line -> layer] && [dict exists $fit $layer]} {
+      lassign [dict get $fit $layer] resistance capacitance
+      lappend rc_lines [format "set_layer_rc -layer %s -resistance %.5E -capacitance %.5E" $layer $resistance $capacitance]
+    } elseif {![string match "set_wire_rc *" $line]} {
+      lappend rc_lines $line
+    }
+  }
+  foreach {kind weight_index} {signal 2 clock 3} {
+    set length 0.0
+    set resistance 0.0
+    set capacitance 0.0
+    dict for {layer figures} $fit {
+      set weight [lindex $figures $weight_index]
+      set length [expr {$length + $weight}]
+      set resistance [expr {$resistance + $weight * [lindex $figures 0]}]
+      set capacitance [expr {$capacitance + $weight * [lindex $figures 1]}]
+    }
+    if {$length <= 0} {
+      error "$fit_table gives no $kind wire length"
+    }
+    lappend rc_lines [format "set_wire_rc -%s -resistance %.5E -capacitance %.5E" $kind \
+      [expr {$resistance / $length}] [expr {$capacitance / $length}]]
   }
 }
 set rules [read_text [file join $platform_dir rcx_patterns.rules]]

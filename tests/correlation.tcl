@@ -1,0 +1,330 @@
+set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build/rru"}]
+set grt_db [expr {[info exists env(GRT_DB)] ? $env(GRT_DB) : [file join $build_dir 5_1_grt.odb]}]
+set routed_db [expr {[info exists env(ROUTED_DB)] ? $env(ROUTED_DB) : [file join $build_dir 6_final.odb]}]
+set work_dir [expr {[info exists env(CORRELATION_WORK)] ? $env(CORRELATION_WORK) : [file join $build_dir correlation]}]
+set endpoint_count 500
+set slack_limit 50.0
+set capacitance_limit 10.0
+set layers {M2 M3 M4 M5 M6 M7}
+
+# worst slow-corner setup slack over every path group ending at a pin or port
+proc endpoint_slack {name} {
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $name]
+  }
+  if {[llength $object] != 1} {
+    return missing
+  }
+  set worst ""
+  foreach path_end [find_timing_paths -to $object -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "unconstrained" : $worst}]
+}
+
+# Drivers whose net has a load but no parasitics would time as if unrouted.
+proc check_annotation {} {
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set text [utl::redirectStringEnd]
+  set block [ord::get_db_block]
+  set bare 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    } else {
+      set net [[$block findBTerm $name] getNet]
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      incr bare
+      if {$bare <= 10} {
+        puts "  no parasitics: $name"
+      }
+    }
+  }
+  puts [lindex [split [string trim $text] \n] 0]
+  if {$bare > 0} {
+    fail "$bare drivers with loads have no parasitics"
+  }
+}
+
+proc clock_slacks {} {
+  foreach clock [all_clocks] {
+    set worst [find_timing_paths -path_delay max -corner slow -path_group [get_name $clock] -group_path_count 1]
+    if {[llength $worst] > 0} {
+      puts [format "%s worst slow setup slack %.1f ps" [get_name $clock] [get_property [lindex $worst 0] slack]]
+    }
+  }
+}
+
+# timing sessions, each in its own openroad run
+if {[info exists env(CORRELATION_STEP)]} {
+  source flow/scripts/load.tcl
+  set ::clock_tree_built 1
+  read_views
+
+  if {$env(CORRELATION_STEP) eq "extracted"} {
+    read_db $routed_db
+    read_constraints
+    # extract_parasitics leaves timing unannotated, so the SPEF is written and
+    # read back
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef [file join $work_dir extracted.spef]
+    read_spef [file join $work_dir extracted.spef]
+    check_annotation
+    clock_slacks
+
+    # Each path group gives its own worst endpoints, so the worst overall are
+    # among them. Their slack is then taken over every group.
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $endpoint_count \
+                        -endpoint_path_count 1 -sort_by_slack] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {$name ni $candidates} {
+        lappend candidates $name
+      }
+    }
+    set rows {}
+    foreach name $candidates {
+      set slack [endpoint_slack $name]
+      if {![string is double -strict $slack]} {
+        fail "endpoint $name is $slack when looked up by name"
+      }
+      lappend rows [list $slack $name]
+    }
+    set rows [lrange [lsort -real -index 0 $rows] 0 $endpoint_count-1]
+    set channel [open [file join $work_dir endpoints_extracted.txt] w]
+    foreach row $rows {
+      puts $channel [format "%.2f %s" {*}$row]
+    }
+    close $channel
+    puts "extracted: [llength $rows] endpoints of [llength $candidates] candidates"
+  } else {
+    read_db $grt_db
+    read_constraints
+    set_parasitic_estimates
+    if {![grt::have_routes]} {
+      fail "$grt_db holds no global routes"
+    }
+    estimate_parasitics -global_routing
+    check_annotation
+    clock_slacks
+
+    set channel [open [file join $work_dir endpoints_extracted.txt] r]
+    set names [lmap line [split [string trim [read $channel]] \n] {lindex [split $line " "] 1}]
+    close $channel
+    set channel [open [file join $work_dir endpoints_global_route.txt] w]
+    foreach name $names {
+      set slack [endpoint_slack $name]
+      if {[string is double -strict $slack]} {
+        set slack [format %.2f $slack]
+      }
+      puts $channel "$slack $name"
+    }
+    close $channel
+    puts "global route: [llength $names] endpoints"
+  }
+  exit 0
+}
+
+set failures 0
+proc figure {name value limit ok} {
+  global failures
+  if {$ok} {
+    set verdict pass
+  } else {
+    set verdict FAIL
+    incr failures
+  }
+  puts [format "%-44s %-30s %-20s %s" $name $value $limit $verdict]
+}
+
+proc read_table {path} {
+  set channel [open $path r]
+  set rows {}
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[regexp {^(\S+) (\S+)$} $line -> slack name]} {
+      lappend rows $name $slack
+    } else {
+      error "cannot read the line '$line' of $path"
+    }
+  }
+  close $channel
+  return $rows
+}
+
+proc finish {} {
+  global failures
+  if {$failures > 0} {
+    puts "correlation: $failures failed"
+    exit 1
+  }
+  puts "correlation: all passed"
+  exit 0
+}
+
+# A directory given on the command line is compared as it stands.
+# Otherwise both sessions and the layer fit are run into the work directory.
+if {[llength $argv] > 0} {
+  set work_dir [lindex $argv 0]
+} else {
+  file mkdir $work_dir
+  file copy -force [file join $env(TECH_DIR) layer_rc.tcl] [file join $work_dir layer_rc.tcl]
+  set openroad [list openroad -exit -no_init -threads 4]
+  foreach step {extracted global_route} {
+    set env(CORRELATION_STEP) $step
+    if {[catch {exec {*}$openroad [info script] > [file join $work_dir $step.log] 2>@1} message]} {
+      set channel [open [file join $work_dir $step.log] r]
+      puts [join [regexp -all -inline -line {^(?:FLOW ERROR|Error).*$} [read $channel]] \n]
+      close $channel
+      figure "$step session" "stopped, see $step.log" "runs" 0
+      finish
+    }
+  }
+  unset env(CORRELATION_STEP)
+  set env(FIT_DB) $routed_db
+  set env(FIT_OUT) [file join $work_dir layer_rc_fit.csv]
+  set env(FIT_WORK) [file join $work_dir fit]
+  if {[catch {exec {*}$openroad flow/tech/fit_rc.tcl > [file join $work_dir fit.log] 2>@1} message]} {
+    figure "layer fit" "stopped, see fit.log" "runs" 0
+    finish
+  }
+
+  # the sessions' worst slack beside the stages' own reports
+  foreach {step report} {extracted 6_final.timing.txt global_route 5_1_grt.timing.txt} {
+    set channel [open [file join $work_dir $step.log] r]
+    foreach line [regexp -all -inline -line {^\S+ worst slow setup slack .*$} [read $channel]] {
+      puts "$step session: $line"
+    }
+    close $channel
+    set path [file join $build_dir reports $report]
+    if {[file exists $path]} {
+      set channel [open $path r]
+      foreach {line clock slack} [regexp -all -inline -line {^slow\s+(\S+)\s+(\S+)} [read $channel]] {
+        puts "$report: $clock worst slow setup slack $slack ps"
+      }
+      close $channel
+    }
+  }
+}
+puts "comparing the tables in $work_dir"
+
+# endpoint slack
+foreach {name file} {extracted endpoints_extracted.txt global_route endpoints_global_route.txt} {
+  set path [file join $work_dir $file]
+  if {![file exists $path] || [catch {set $name [read_table $path]} message]} {
+    figure $file "missing or unreadable" "present" 0
+    finish
+  }
+}
+set compared 0
+set missing {}
+set beyond {}
+set deltas {}
+foreach {endpoint slack} $extracted {
+  if {![dict exists $global_route $endpoint] || ![string is double -strict [dict get $global_route $endpoint]]} {
+    lappend missing $endpoint
+    continue
+  }
+  set delta [expr {[dict get $global_route $endpoint] - $slack}]
+  lappend deltas [list $delta $endpoint $slack]
+  incr compared
+  if {abs($delta) > $slack_limit} {
+    lappend beyond $endpoint
+  }
+}
+figure "worst endpoints compared" "$compared of [expr {[llength $extracted] / 2}]" "$endpoint_count" \
+  [expr {$compared == $endpoint_count}]
+figure "endpoints without a global-route slack" [llength $missing] 0 [expr {[llength $missing] == 0}]
+foreach endpoint [lrange $missing 0 9] {
+  puts "  $endpoint: [expr {[dict exists $global_route $endpoint] ? [dict get $global_route $endpoint] : "not in the table"}]"
+}
+if {$compared > 0} {
+  set sum 0.0
+  set squares 0.0
+  foreach row $deltas {
+    set sum [expr {$sum + [lindex $row 0]}]
+    set squares [expr {$squares + [lindex $row 0] ** 2}]
+  }
+  set mean [expr {$sum / $compared}]
+  set deviation [expr {sqrt(max(0.0, $squares / $compared - $mean ** 2))}]
+  set ranked [lsort -real -decreasing -index 0 [lmap row $deltas {list [expr {abs([lindex $row 0])}] {*}$row}]]
+  puts [format "%-44s %s" "global route minus extracted slack" [format "mean %+.1f ps, deviation %.1f ps" $mean $deviation]]
+  figure "largest slack difference" [format "%+.1f ps" [lindex $ranked 0 1]] "within $slack_limit ps" \
+    [expr {[lindex $ranked 0 0] <= $slack_limit}]
+  figure "endpoints beyond $slack_limit ps" [llength $beyond] 0 [expr {[llength $beyond] == 0}]
+  foreach row [lrange $ranked 0 9] {
+    lassign $row size delta endpoint slack
+    if {$size > $slack_limit} {
+      puts [format "  %-60s extracted %8.1f ps, global route %8.1f ps" $endpoint $slack [expr {$slack + $delta}]]
+    }
+  }
+}
+
+# per-layer capacitance
+# The estimate's figures are those of the layer_rc.tcl that the sessions ran
+# with. The extracted ones come from the fit over the routed nets.
+set estimate {}
+set sandbox [interp create -safe]
+$sandbox alias set_layer_rc apply {{estimate_name args} {
+  upvar #0 $estimate_name estimate
+  set options [dict create {*}$args]
+  if {[dict exists $options -layer] && [dict exists $options -capacitance] && [dict exists $options -resistance]} {
+    dict set estimate [dict get $options -layer] [list [dict get $options -resistance] [dict get $options -capacitance]]
+  }
+}} estimate
+$sandbox alias set_wire_rc apply {{args} {}}
+set channel [open [file join $work_dir layer_rc.tcl] r]
+if {[catch {$sandbox eval [read $channel]} message]} {
+  figure "layer_rc.tcl" "unreadable: $message" present 0
+}
+close $channel
+interp delete $sandbox
+
+set fitted {}
+set path [file join $work_dir layer_rc_fit.csv]
+if {[file exists $path]} {
+  set channel [open $path r]
+  foreach line [lrange [split [string trim [read $channel]] \n] 2 end] {
+    lassign [split $line ,] layer resistance capacitance
+    dict set fitted $layer [list $resistance $capacitance]
+  }
+  close $channel
+}
+puts [format "%-6s %16s %16s %10s %16s %16s" layer "estimate fF/um" "extracted fF/um" difference "estimate ohm/um" "extracted ohm/um"]
+set rows {}
+foreach layer $layers {
+  if {![dict exists $estimate $layer] || ![dict exists $fitted $layer]} {
+    lappend rows [list $layer "" 0]
+    continue
+  }
+  lassign [dict get $estimate $layer] estimate_r estimate_c
+  lassign [dict get $fitted $layer] fitted_r fitted_c
+  set difference [expr {100.0 * ($estimate_c - $fitted_c) / $fitted_c}]
+  puts [format "%-6s %16.4f %16.4f %+9.1f%% %16.2f %16.2f" $layer $estimate_c $fitted_c $difference \
+    [expr {1000.0 * $estimate_r}] $fitted_r]
+  lappend rows [list $layer [format "%+.1f %%" $difference] [expr {abs($difference) <= $capacitance_limit}]]
+}
+foreach row $rows {
+  lassign $row layer value ok
+  figure "$layer wire capacitance, estimate to extracted" [expr {$value eq "" ? "no figure" : $value}] \
+    "within $capacitance_limit %" $ok
+}
+
+finish
