@@ -69,6 +69,21 @@ module rru_ckpt
 
   localparam int CH = NUM_CHANNELS;
 
+  // assertions start after the first synchronized reset, because the flops of
+  // the reset synchronizer power up at random
+  logic reset_seen;
+  logic checks_on;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen && rst_n;
+
   function automatic logic [8:0] first_set(input logic [255:0] bits);
     logic [15:0] group_any;
     logic [15:0][3:0] group_low;
@@ -172,7 +187,9 @@ module rru_ckpt
   logic        beat_in_range;
   logic        beat_open;
   logic        beat_stale;
-  logic        beat_waits;
+  logic        beat_held;
+  logic        beat_ready;
+  logic        beat_rewound;
   logic        beat_take;
   logic        beat_is_count;
   logic        discard_partial;
@@ -183,6 +200,7 @@ module rru_ckpt
   logic        arm_open_kind;
   logic        arm_no_count_kind;
   logic        arm_normal_kind;
+  logic        arm_ready;
   logic        arm_now;
   logic        arm_refused;
   logic [7:0]  arm_mask;
@@ -198,10 +216,18 @@ module rru_ckpt
   assign beat_in_range = beat_channel < 7'(CH);
   assign beat_open = beat_in_range && channel_open[beat_index];
   assign beat_stale = beat_open && channel_epochs[beat_index*4 +: 4] != beat_epoch;
-  assign beat_waits = staging_locked
-                   || (beat_in_range && !beat_stale
-                       && (restoring[beat_index] || (beat_is_count && commit_request[beat_index])));
-  assign beat_take = rst_n && beat_count != 2'd0 && !beat_waits;
+
+  assign beat_held = staging_locked
+                  || (beat_in_range && !beat_stale
+                      && (restoring[beat_index] || (beat_is_count && commit_request[beat_index])));
+  assign beat_ready = rst_n && beat_count != 2'd0 && !beat_held;
+
+  // the epoch of a channel whose miss is decided in this cycle advances only
+  // at the next edge, so a count beat of that channel waits one cycle and is
+  // then dropped as stale instead of arming the cut-off burst
+  assign beat_rewound = rewind_valid && rewind_channel == beat_index
+                     && beat_in_range && !beat_stale && beat_is_count;
+  assign beat_take = beat_ready && !beat_rewound;
   assign beat_pop = beat_take;
   assign beat_is_count = beat_field == 3'(COUNT_FIELD);
 
@@ -217,11 +243,14 @@ module rru_ckpt
   assign arm_no_count_kind = beat_open && state_no_count && state_armed_zero && !state_commit_pending;
   assign arm_normal_kind = beat_open && !state_no_count && state_armed_zero && !state_commit_pending;
 
+  logic count_beat_ready;
   logic count_beat_valid;
 
-  assign count_beat_valid = beat_take && beat_in_range && !beat_stale && beat_is_count
+  assign count_beat_ready = beat_ready && beat_in_range && !beat_stale && beat_is_count
                          && beat_value[COUNT_W-1:0] != '0;
-  assign arm_now = count_beat_valid && (arm_open_kind || arm_no_count_kind || arm_normal_kind);
+  assign count_beat_valid = count_beat_ready && !beat_rewound;
+  assign arm_ready = count_beat_ready && (arm_open_kind || arm_no_count_kind || arm_normal_kind);
+  assign arm_now = arm_ready && !beat_rewound;
   assign arm_refused = count_beat_valid && !arm_now;
   assign arm_mask = base_mask | 8'h80;
   assign capture_need = ones(arm_mask);
@@ -310,12 +339,17 @@ module rru_ckpt
   // arrival, so that an arm takes effect two cycles after its count beat. It
   // therefore stays low from a count beat until its arm releases the staging
   // register, and after a beat that will wait for its channel.
+  // A count beat that waits out a rewind is counted as taken here, which
+  // keeps the miss decision off this path. No beat is accepted in its cycle,
+  // and it leaves in the next one, dropped as stale.
+  logic [1:0] ready_count_next;
   logic       lock_next;
   logic       port_count;
   logic       port_waits;
   logic [5:0] port_index;
 
-  assign lock_next = arm_now || (staging_locked && !arm_unlock);
+  assign ready_count_next = beat_count + {1'b0, beat_push} - {1'b0, beat_ready};
+  assign lock_next = arm_ready || (staging_locked && !arm_unlock);
   assign port_index = ck_channel[5:0];
   assign port_count = beat_push && ck_field == 3'(COUNT_FIELD);
   assign port_waits = beat_push && ck_channel < 7'(CH)
@@ -325,7 +359,7 @@ module rru_ckpt
     if (!rst_n) begin
       ck_ready <= 1'b0;
     end else begin
-      ck_ready <= accepting && beat_count_next == {1'b0, beat_push}
+      ck_ready <= accepting && ready_count_next == {1'b0, beat_push}
                && !lock_next && !port_count && !port_waits;
     end
   end
@@ -377,7 +411,7 @@ module rru_ckpt
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || !undo_alloc || undo_first_valid);
+    assert (!checks_on || !undo_alloc || undo_first_valid);
   end
 
   // macro ports
@@ -604,7 +638,7 @@ module rru_ckpt
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || !(arm_writes_finish && arm_engine_normal && arm_capture != '0) || !push_active);
+    assert (!checks_on || !(arm_writes_finish && arm_engine_normal && arm_capture != '0) || !push_active);
   end
 
   // commit and restore sequencer
@@ -818,7 +852,7 @@ module rru_ckpt
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || !seq_slot_load || !slot_valid[1] || slot_taken[1]);
+    assert (!checks_on || !seq_slot_load || !slot_valid[1] || slot_taken[1]);
   end
 
   // undo list discard
@@ -963,9 +997,9 @@ module rru_ckpt
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || !arm_now || !restoring[beat_index]);
-    assert (!rst_n || seq_state != SEQ_DONE || !channel_in_arm[seq_channel]);
-    assert (!rst_n || !dep_valid || !dep_commit || dep_channel >= 7'(CH) || !channel_done[dep_channel[5:0]]
+    assert (!checks_on || !arm_now || !restoring[beat_index]);
+    assert (!checks_on || seq_state != SEQ_DONE || !channel_in_arm[seq_channel]);
+    assert (!checks_on || !dep_valid || !dep_commit || dep_channel >= 7'(CH) || !channel_done[dep_channel[5:0]]
             || ignore_departure[dep_channel[5:0]]);
   end
 
@@ -1117,8 +1151,8 @@ module rru_ckpt
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || ones({4'd0, rewind_w, seq_w_grant, arm_w_grant, read_w_grant}) <= 4'd1);
-    assert (!rst_n || ones({4'd0, rewind_c, seq_c_grant, arm_c_grant, read_c_grant}) <= 4'd1);
+    assert (!checks_on || ones({4'd0, rewind_w, seq_w_grant, arm_w_grant, read_w_grant}) <= 4'd1);
+    assert (!checks_on || ones({4'd0, rewind_c, seq_c_grant, arm_c_grant, read_c_grant}) <= 4'd1);
   end
 
   // undo port: pops, then pushes, then discards
@@ -1178,7 +1212,7 @@ module rru_ckpt
   assign undo_release_entry = seq_state == SEQ_WALK_DATA ? walk_entry : discard_entry;
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || seq_state != SEQ_WALK_DATA || discard_state != DISCARD_DATA);
+    assert (!checks_on || seq_state != SEQ_WALK_DATA || discard_state != DISCARD_DATA);
   end
 
   // rewind read data, with a bypass from an arm whose write has not reached

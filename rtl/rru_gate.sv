@@ -72,6 +72,18 @@ module rru_gate
   localparam logic [1:0] KIND_HIT = 2'd0;
   localparam logic [1:0] KIND_MISS = 2'd2;
 
+  // assertions start after the first synchronized reset, because the flops of
+  // the reset synchronizer power up at random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // input register
   logic              g0_valid;
   logic [HDR_W-1:0]  g0_hdr;
@@ -145,7 +157,7 @@ module rru_gate
         log_index <= log_index + 9'd1;
         tail <= tail_next;
       end
-      assert (!(accept && g0_valid && !g1_fire));
+      assert (!reset_seen || !(accept && g0_valid && !g1_fire));
     end
   end
 
@@ -253,7 +265,7 @@ module rru_gate
       entry_valid <= '0;
     end else begin
       entry_valid <= (entry_valid & ~leave) | fill;
-      assert (!(dec_valid && !(|(entry_valid & decide_target & ~entry_decided))));
+      assert (!reset_seen || !(dec_valid && !(|(entry_valid & decide_target & ~entry_decided))));
     end
   end
 
@@ -311,7 +323,7 @@ module rru_gate
       if (r0_pending) begin
         res_head <= res_head_next;
       end
-      assert (!(r0_pending && !res_entry_valid));
+      assert (!reset_seen || !(r0_pending && !res_entry_valid));
     end
   end
 
@@ -375,7 +387,7 @@ module rru_gate
       if (depart) begin
         head <= head_next;
       end
-      assert (!(head_valid && !head_settled && dec_valid && !(|(head & decide_target))));
+      assert (!reset_seen || !(head_valid && !head_settled && dec_valid && !(|(head & decide_target))));
     end
   end
 
@@ -429,7 +441,7 @@ module rru_gate
     end else begin
       dep_valid <= taken | (wait_count != 2'd0) | silent;
       wait_count <= wait_count + 2'(wait_push) - 2'(wait_pop);
-      assert (!(wait_push && !wait_pop && wait_count == 2'd2));
+      assert (!reset_seen || !(wait_push && !wait_pop && wait_count == 2'd2));
     end
   end
 

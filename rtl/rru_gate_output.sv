@@ -23,6 +23,18 @@ module rru_gate_output (
   output logic [63:0]  tl_wr_be
 );
 
+  // assertions start after the first synchronized reset, because the flops of
+  // the reset synchronizer power up at random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic         skid_valid;
   logic [127:0] skid_hdr;
   logic [511:0] skid_data;
@@ -93,7 +105,7 @@ module rru_gate_output (
       tl_wr_valid <= ~out_free | skid_valid | push;
       skid_valid <= ~out_free & (skid_valid | push);
       taken <= tl_wr_valid & tl_wr_ready;
-      assert (!(push && skid_valid));
+      assert (!reset_seen || !(push && skid_valid));
     end
   end
 

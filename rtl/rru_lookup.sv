@@ -35,6 +35,18 @@ module rru_lookup
   localparam int REQ_W = TCQ_CH_LO + CH_W;
   localparam int DROPS = 4;
 
+  // assertions start after the first synchronized reset, because the flops of
+  // the reset synchronizer power up at random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // request word
   logic [REQ_W-1:0] new_request;
 
@@ -116,7 +128,7 @@ module rru_lookup
       skid_count <= skid_count + 2'(into_skid) - 2'(from_skid);
       skid_write <= skid_write ^ into_skid;
       skid_read <= skid_read ^ from_skid;
-      assert (!(log_write && !req_room));
+      assert (!reset_seen || !(log_write && !req_room));
     end
   end
 

@@ -14,6 +14,18 @@ module rru_lookup_log (
 
   localparam int SLOTS = 4;
 
+  // assertions start after the first synchronized reset, because the flops of
+  // the reset synchronizer power up at random
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // bank input registers
   logic         bank_ce [2];
   logic         bank_we [2];
@@ -109,8 +121,8 @@ module rru_lookup_log (
         bank_ce[b] <= 1'b0;
       end else begin
         bank_ce[b] <= read_here | held_here | write_here;
-        assert (!(read_here && held_here));
-        assert (!(held_here && write_here));
+        assert (!reset_seen || !(read_here && held_here));
+        assert (!reset_seen || !(held_here && write_here));
       end
     end
 
@@ -192,7 +204,7 @@ module rru_lookup_log (
       slot_count <= slot_count + 3'(pending_2) - 3'(hdr_pop);
       slot_write <= slot_write + 2'(pending_2);
       slot_read <= slot_read + 2'(hdr_pop);
-      assert (!(hdr_pop && slot_count == 3'd0));
+      assert (!reset_seen || !(hdr_pop && slot_count == 3'd0));
     end
   end
 
@@ -211,7 +223,7 @@ module rru_lookup_log (
         written[b][age] <= written[b][age-1];
         written_addr[b][age] <= written_addr[b][age-1];
       end
-      if (rst_n && bank_ce[b] && !bank_we[b]) begin
+      if (reset_seen && rst_n && bank_ce[b] && !bank_we[b]) begin
         for (int age = 0; age < 3; age++) begin
           assert (!(written[b][age] && written_addr[b][age] == bank_addr[b]));
         end

@@ -103,6 +103,21 @@ module rru_rewind
 
   localparam int CH = NUM_CHANNELS;
 
+  // assertions start after the first synchronized reset, because the flops of
+  // the reset synchronizer power up at random
+  logic reset_seen;
+  logic checks_on;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen && rst_n;
+
   function automatic logic [8:0] first_set(input logic [255:0] bits);
     logic [15:0] group_any;
     logic [15:0][3:0] group_low;
@@ -386,8 +401,8 @@ module rru_rewind
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || !arm_apply || !restore_done || arm_channel != restore_channel);
-    assert (!rst_n || !restore_done || !decide_miss || restore_channel != entry_channel);
+    assert (!checks_on || !arm_apply || !restore_done || arm_channel != restore_channel);
+    assert (!checks_on || !restore_done || !decide_miss || restore_channel != entry_channel);
   end
 
   // miss pipeline towards the REWIND
@@ -683,7 +698,7 @@ module rru_rewind
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || !sweep_active || !rewind_out);
+    assert (!checks_on || !sweep_active || !rewind_out);
   end
 
   // channel register

@@ -37,6 +37,21 @@ module rru_tokens #(
   localparam int QUEUE_DEPTH = NUM_CHANNELS;
   localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
 
+  // assertions start after the first synchronized reset, because the flops of
+  // the reset synchronizer power up at random
+  logic reset_seen;
+  logic checks_on;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen && rst_n;
+
   function automatic logic [8:0] first_set(input logic [255:0] bits);
     logic [15:0] group_any;
     logic [15:0][3:0] group_low;
@@ -149,7 +164,7 @@ module rru_tokens #(
   end
 
   always_ff @(posedge clk) begin
-    assert (!alloc || !rst_n || free_valid);
+    assert (!checks_on || !alloc || free_valid);
   end
 
   // miss record registers
@@ -226,7 +241,7 @@ module rru_tokens #(
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || !queue_push || queue_count < (QUEUE_PTR_W+1)'(QUEUE_DEPTH) || queue_pop);
+    assert (!checks_on || !queue_push || queue_count < (QUEUE_PTR_W+1)'(QUEUE_DEPTH) || queue_pop);
   end
 
   // token record port
