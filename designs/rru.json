@@ -70,7 +70,6 @@
     "plusargs": [
       "+test=workload",
       "+test=miss_burst",
-      "+test=miss_tl_stall",
       "+test=rewind_mid",
       "+test=short_desc",
       "+test=protocol",
@@ -79,6 +78,7 @@
       "+test=drop_regs",
       "+test=first_miss",
       "+test=drain",
+      "+test=collisions",
       "+test=random +seed=1"
     ]
   },

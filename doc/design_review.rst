@@ -80,7 +80,7 @@ and are fixed in *Turquino-RRU interface*.
      - serious
      - Results are decided on arrival, decided entries wait for the output,
        and ``tc_rsp_ready`` stays high outside reset.
-     - ``+test=miss_tl_stall``
+     - ``+test=miss_burst``
    * - 8
      - After reset or scan, a miss in a channel's first descriptor read C
        before anything had been committed, and C was unknown.

@@ -285,6 +285,9 @@ channel and epoch.
    * - open channel, epoch other than the channel's
      - dropped, STALE_UPDATES counts it; a partial burst of that channel is
        discarded with it
+   * - count field accepted in the cycle in which a lookup result decides a
+       miss of its channel
+     - checked against the new epoch, so dropped as above
    * - channel or epoch other than the staging tag, partial burst held
      - the partial burst is discarded (STALE_UPDATES counts it) and the beat
        starts a new one
@@ -433,7 +436,8 @@ The register port is a four-phase handshake on ``reg_clk``. The requester drives
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all of
 them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The
 requester then lowers ``reg_req``, and the unit lowers ``reg_ack``. ``reg_addr`` is a
-word address. Unmapped addresses read 0 and ignore writes.
+word address. Unmapped addresses read 0 and ignore writes. A write takes effect at
+some time between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +510,9 @@ ignored. When it ends:
 
 Page requests stay outstanding across a core reset alone. A token whose request
 was outstanding at the reset is withheld from allocation until its response
-arrives, and that response is dropped silently without a command. The record of
+arrives, and that response is dropped silently without a command. A response
+accepted before the core reset reached the unit, while ``pr_rsp_ready`` was still
+high, ends its request in the same way. The record of
 outstanding requests is cleared only while both resets are held together, as at
 power-up. Both resets are held together only while the host holds no page request of
 the unit. Requests still queued at a core reset are discarded and their tokens

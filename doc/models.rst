@@ -313,7 +313,7 @@ events cycle by cycle.
        hits and brings the count to zero, and the next write misses before the
        first leaves.
      - rewind point is not the last fully passed checkpoint
-     - ``+test=rewind_mid``, ``+test=miss_tl_stall``
+     - ``+test=rewind_mid``, ``+test=miss_burst``
    * - Staging register not cleared on a foreign beat
      - Channel 0 stages field 0 and pauses. Its earlier write misses, and it
        drops the rest of the burst. Channel 1 then sends field 1 and its count.
@@ -329,7 +329,7 @@ events cycle by cycle.
        misses, REWIND with bit 21 is delivered, and a core reset empties the
        buffer before the first write leaves.
      - channel restarts past a write that never left
-     - ``+test=core_reset``, ``+test=miss_tl_stall``
+     - ``+test=core_reset``, ``+test=miss_burst``
    * - Power-up reset with a request at the host (finding 3)
      - Channel 0 misses and sends its request on token 0. Both resets follow,
        and channel 0 reopens and misses again on token 0.

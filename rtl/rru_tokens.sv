@@ -402,12 +402,21 @@ module rru_tokens #(
   assign rsp_push = pr_rsp_valid && pr_rsp_ready;
   assign rsp_count_next = rsp_count + {1'b0, rsp_push} - {1'b0, rsp_pop};
 
+  // Responses taken in the cycles before the synchronized core reset arrives
+  // stay in the buffer and are drained during the reset, each clearing its
+  // token's outstanding bit, since the host has already freed those tokens.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!both_rst_n) begin
       rsp_count <= '0;
-      pr_rsp_ready <= 1'b0;
     end else begin
       rsp_count <= rsp_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pr_rsp_ready <= 1'b0;
+    end else begin
       pr_rsp_ready <= rsp_count_next < 2'd2;
     end
   end
@@ -486,12 +495,13 @@ module rru_tokens #(
     end
   end
 
-  assign clear_outstanding = rst_n && retire_state == RETIRE_CHECK && rsp_count != '0 && !head_rsp_bad;
+  assign clear_outstanding = (!rst_n || retire_state == RETIRE_CHECK) && rsp_count != '0 && !head_rsp_bad;
   assign clear_token = head_rsp_token;
   assign rsp_drop = rst_n && retire_state == RETIRE_CHECK && rsp_count != '0 && head_rsp_bad;
-  assign rsp_pop = (retire_state == RETIRE_CHECK && rsp_count != '0
-                    && (head_rsp_bad || !live[head_rsp_token]))
-                 || retire_state == RETIRE_DECIDE;
+  assign rsp_pop = !rst_n && rsp_count != '0
+                 || rst_n && retire_state == RETIRE_CHECK && rsp_count != '0
+                    && (head_rsp_bad || !live[head_rsp_token])
+                 || rst_n && retire_state == RETIRE_DECIDE;
 
   assign free_now = rst_n && retire_state == RETIRE_DECIDE;
   assign free_now_token = retire_hold_token;

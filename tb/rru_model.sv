@@ -224,8 +224,17 @@ module rru_model (
   longint ab_t [$];
   int ab_cover [$];
 
-  // dropped-header FIFO
-  int drop_q [$];
+  // dropped-header FIFO. A DROP_POP write takes effect somewhere between its
+  // request and its acknowledge, so while one is in flight every order of the
+  // pop and the misses around it is kept as a separate state of the FIFO.
+  localparam int DROP_STATES = 16;
+  int drop_n = 1;
+  int drop_len [DROP_STATES];
+  int drop_entry [DROP_STATES][4];
+  bit drop_popped [DROP_STATES];
+  bit pop_pending;
+  bit pop_loose;
+  bit pop_req_seen;
 
   // counters
   longint cnt_lo [8];
@@ -239,6 +248,7 @@ module rru_model (
   longint h_time [HQ_COUNT][HDEPTH];
   logic [31:0] h_value [HQ_COUNT][HDEPTH];
   logic [31:0] h_mask [HQ_COUNT][HDEPTH];
+  bit h_alt [HQ_COUNT][HDEPTH];
   int h_n [HQ_COUNT];
 
   // resets
@@ -282,16 +292,18 @@ module rru_model (
 
   // histories
 
-  function automatic void h_record(int q, logic [31:0] value, logic [31:0] mask);
+  // an alternative joins the value recorded before it, so that either may be read
+  function automatic void h_record(int q, logic [31:0] value, logic [31:0] mask, bit alternative = 0);
     int slot;
-    if (h_n[q] > 0) begin
+    if (h_n[q] > 0 && !alternative) begin
       slot = (h_n[q] - 1) % HDEPTH;
-      if (h_value[q][slot] == value && h_mask[q][slot] == mask) return;
+      if (!h_alt[q][slot] && h_value[q][slot] == value && h_mask[q][slot] == mask) return;
     end
     slot = h_n[q] % HDEPTH;
     h_time[q][slot] = cycle;
     h_value[q][slot] = value;
     h_mask[q][slot] = mask;
+    h_alt[q][slot] = alternative;
     h_n[q]++;
   endfunction
 
@@ -306,7 +318,7 @@ module rru_model (
       if (range) hit = value >= h_value[q][slot] && value <= h_mask[q][slot];
       else hit = ((value ^ h_value[q][slot]) & h_mask[q][slot]) == 0;
       if (hit) return 1;
-      if (h_time[q][slot] <= a) return 0;
+      if (h_time[q][slot] <= a && !h_alt[q][slot]) return 0;
     end
     return 1;
   endfunction
@@ -366,17 +378,91 @@ module rru_model (
 
   function automatic void record_drop();
     int mid;
-    h_record(HQ_OCC, drop_q.size(), 32'h7);
-    if (drop_q.size() == 0) begin
-      for (int k = 0; k < 4; k++) h_record(HQ_DROPHDR + k, 0, 0);
-      h_record(HQ_DROPINFO, 0, 32'h100);
-    end else begin
-      mid = drop_q[0];
-      for (int k = 0; k < 4; k++) h_record(HQ_DROPHDR + k, m_hdr[mid][k*32 +: 32], 32'hFFFF_FFFF);
-      if (m_notoken[mid]) h_record(HQ_DROPINFO, 32'h100, 32'h1FF);
-      else if (m_token[mid] < 0) h_record(HQ_DROPINFO, 32'h100, 32'h100);
-      else h_record(HQ_DROPINFO, 32'h100 | m_token[mid], 32'h1FF);
+    bit alt;
+    for (int v = 0; v < drop_n; v++) begin
+      alt = v > 0;
+      h_record(HQ_OCC, drop_len[v], 32'h7, alt);
+      if (drop_len[v] == 0) begin
+        for (int k = 0; k < 4; k++) h_record(HQ_DROPHDR + k, 0, 0, alt);
+        h_record(HQ_DROPINFO, 0, 32'h100, alt);
+      end else begin
+        mid = drop_entry[v][0];
+        for (int k = 0; k < 4; k++) h_record(HQ_DROPHDR + k, m_hdr[mid][k*32 +: 32], 32'hFFFF_FFFF, alt);
+        if (m_notoken[mid]) h_record(HQ_DROPINFO, 32'h100, 32'h1FF, alt);
+        else if (m_token[mid] < 0) h_record(HQ_DROPINFO, 32'h100, 32'h100, alt);
+        else h_record(HQ_DROPINFO, 32'h100 | m_token[mid], 32'h1FF, alt);
+      end
     end
+  endfunction
+
+  function automatic void drop_copy(int from, int to);
+    drop_len[to] = drop_len[from];
+    drop_popped[to] = drop_popped[from];
+    for (int k = 0; k < 4; k++) drop_entry[to][k] = drop_entry[from][k];
+  endfunction
+
+  function automatic void drop_shift(int v);
+    if (drop_len[v] == 0) return;
+    for (int k = 0; k < 3; k++) drop_entry[v][k] = drop_entry[v][k + 1];
+    drop_len[v]--;
+  endfunction
+
+  function automatic void drop_pop(int v);
+    drop_shift(v);
+    drop_popped[v] = 1;
+  endfunction
+
+  function automatic void drop_merge();
+    int n;
+    bit same;
+    n = 0;
+    for (int v = 0; v < drop_n; v++) begin
+      same = 0;
+      for (int u = 0; u < n && !same; u++) begin
+        same = drop_len[u] == drop_len[v] && drop_popped[u] == drop_popped[v];
+        for (int k = 0; k < drop_len[v]; k++) if (drop_entry[u][k] != drop_entry[v][k]) same = 0;
+      end
+      if (!same) drop_copy(v, n++);
+    end
+    drop_n = n;
+  endfunction
+
+  // a copy of the state takes the pop
+  function automatic void drop_fork(int v);
+    if (drop_n == DROP_STATES) begin
+      fail("too many orders of a DROP_POP write and the misses around it to follow");
+      return;
+    end
+    drop_copy(v, drop_n);
+    drop_pop(drop_n++);
+  endfunction
+
+  // a pop still in flight may come before the miss or after it
+  function automatic void drop_push(int mid);
+    int n;
+    n = drop_n;
+    if (pop_pending) for (int v = 0; v < n; v++) if (!drop_popped[v]) drop_fork(v);
+    for (int v = 0; v < drop_n; v++) begin
+      if (drop_len[v] == 4) drop_shift(v);
+      drop_entry[v][drop_len[v]++] = mid;
+    end
+    drop_merge();
+    record_drop();
+  endfunction
+
+  function automatic void drop_pop_done(bit certain);
+    int n;
+    n = drop_n;
+    for (int v = 0; v < n; v++) begin
+      if (drop_popped[v]) continue;
+      if (certain) drop_pop(v);
+      else drop_fork(v);
+    end
+    for (int v = 0; v < drop_n; v++) drop_popped[v] = 0;
+    pop_pending = 0;
+    pop_loose = 0;
+    drop_merge();
+    record_drop();
   endfunction
 
   function automatic void record_tokens();
@@ -487,7 +573,8 @@ module rru_model (
     ab_epoch.delete();
     ab_t.delete();
     ab_cover.delete();
-    drop_q.delete();
+    for (int v = 0; v < drop_n; v++) drop_len[v] = 0;
+    drop_merge();
     unbound = 0;
     tag_known = 0;
     for (int t = 0; t < 256; t++) begin
@@ -742,9 +829,7 @@ module rru_model (
     id = buf_q.pop_front();
     if (w_state[id] == W_MISS) begin
       cnt_add(C_MISSES, 1, 0);
-      drop_q.push_back(w_miss[id]);
-      if (drop_q.size() > 4) void'(drop_q.pop_front());
-      record_drop();
+      drop_push(w_miss[id]);
     end
   endfunction
 
@@ -1175,6 +1260,18 @@ module rru_model (
 
   always @(posedge core_clk) begin
     cycle++;
+
+    // a DROP_POP write is in flight from the first cycle its request is seen
+    if (reg_req && reg_we && reg_addr == 16'h0002 && reg_rst_n) begin
+      if (!pop_req_seen) begin
+        if (pop_loose) drop_pop_done(0);
+        pop_req_seen = 1;
+        pop_pending = 1;
+      end
+    end else begin
+      pop_req_seen = 0;
+    end
+
     case (rst_state)
       R_RUN, R_POST: begin
         if (!core_rst_n) begin
@@ -1313,10 +1410,7 @@ module rru_model (
       else if (cycle > rst_end + 20) a = rst_end - 2;
     end
     if (rp_we) begin
-      if (rp_addr == 16'h0002 && drop_q.size() > 0) begin
-        void'(drop_q.pop_front());
-        record_drop();
-      end
+      if (rp_addr == 16'h0002 && pop_pending) drop_pop_done(1);
       return;
     end
     reg_reads++;
@@ -1328,6 +1422,9 @@ module rru_model (
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
+      // a write cut by the reset may still take effect, so its window stays
+      // open until the next request
+      if (pop_pending) pop_loose = 1;
       rp_busy = 0;
       rp_acked = 0;
       rp_reset_edges++;
@@ -1338,6 +1435,7 @@ module rru_model (
       if (trace && (reg_req != rp_req_prev || reg_ack != rp_ack_prev)) $display("%0d reg req %0d ack %0d addr %h we %0d rdata %h", cycle, reg_req, reg_ack, reg_addr, reg_we, reg_rdata);
       rp_reset_edges = 0;
       if (reg_req && !rp_req_prev) begin
+        if (pop_loose && !pop_req_seen) drop_pop_done(0);
         if (reg_ack) fail("reg_ack already high when a new register request rose");
         rp_busy = 1;
         rp_acked = 0;

@@ -132,6 +132,11 @@ module rru_tb;
   longint cycle;
   always @(posedge core_clk) cycle++;
 
+  // handshakes of the held beat and result are stamped with this count, which
+  // never changes at a rising edge
+  longint stamp;
+  always @(negedge core_clk) stamp++;
+
   bit failed;
 
   function automatic void fatal(string msg);
@@ -288,10 +293,16 @@ module rru_tb;
   int ch_commits [128];
   int ch_resumes [128];
   int ch_aborts [128];
+  int ch_writes [128];
+  logic [63:0] ch_last_rewind [128];
   int no_token_aborts;
 
   beat_t ck_q [$];
   bit ck_busy;
+  bit ck_pause;
+  bit ck_release;
+  bit ck_held_out;
+  longint ck_taken_at;
   logic [127:0] manual_q [$];
   bit dma_busy;
   bit accepting;
@@ -395,6 +406,7 @@ module rru_tb;
     case (c[1:0])
       2'd0: begin
         ch_rewinds[ch]++;
+        ch_last_rewind[ch] = c;
         ch_waiting[ch] = 1;
         ch_epoch[ch] = c[12:9];
         ch_desc[ch] = c[55:32];
@@ -476,6 +488,7 @@ module rru_tb;
       unmapped[page] = 1;
     end
     present_write(make_header(ch, k, i, ch_epoch[ch]));
+    ch_writes[ch]++;
     ch_index[ch]++;
     if (ch_index[ch] == desc_size(ch, k)) begin
       if (ch_armed[ch]) begin
@@ -532,12 +545,16 @@ module rru_tb;
       if (dma_wr_ready || ck_ready) accepting = 1;
       if (ck_valid && ck_ready) begin
         ck_busy = 0;
+        if (ck_held_out) ck_taken_at = stamp;
+        ck_held_out = 0;
         beat_taken(ck_q.pop_front());
       end
       if (rw_cmd_valid) command_seen(rw_cmd);
       plan_arms();
 
-      if (!ck_busy && ck_q.size() > 0) begin
+      if (!ck_busy && ck_q.size() > 0 && (!ck_pause || ck_release)) begin
+        ck_held_out = ck_pause;
+        ck_pause = 0;
         ck_busy = 1;
         ck_valid <= 1;
         ck_channel <= ck_q[0].channel;
@@ -581,12 +598,23 @@ module rru_tb;
   bit tc_bogus;
   longint tc_last_due;
 
+  // the result for one page can be held back until a run releases it
+  bit tc_holding;
+  logic [51:0] tc_held_page;
+  bit tc_held_seen;
+  longint tc_asked_at;
+  bit tc_release;
+  bit tc_held_out;
+  longint tc_taken_at;
+
   always @(posedge core_clk) begin
     logic [127:0] r;
     int lat;
     bit hit;
     if (tc_rsp_valid && tc_rsp_ready) begin
       tc_busy = 0;
+      if (tc_held_out) tc_taken_at = stamp;
+      tc_held_out = 0;
       if (!tc_bogus) begin
         if (tc_rsp[9]) miss_streak = 0;
         else begin
@@ -622,8 +650,17 @@ module rru_tb;
         tcq_inject.push_back(0);
       end
       tcq_due.push_back(tc_last_due);
+      if (tc_holding && tc_req[51:0] == tc_held_page) begin
+        tc_held_seen = 1;
+        tc_asked_at = stamp;
+      end
     end
-    if (!tc_busy && tcq_tag.size() > 0 && tcq_due[0] <= cycle + 1 + tcq_inject[0]) begin
+    if (!tc_busy && tcq_tag.size() > 0 && tcq_due[0] <= cycle + 1 + tcq_inject[0]
+        && !(tc_holding && tcq_page[0] == tc_held_page && !tcq_inject[0] && !tc_release)) begin
+      if (tc_holding && tcq_page[0] == tc_held_page && !tcq_inject[0]) begin
+        tc_holding = 0;
+        tc_held_out = 1;
+      end
       r[127:62] = {$urandom, $urandom, 2'(cycle)};
       if (tcq_inject[0]) begin
         tc_bogus = 1;
@@ -640,13 +677,13 @@ module rru_tb;
     end else if (!tc_busy) begin
       tc_rsp_valid <= 0;
     end
-    tc_req_ready <= $urandom_range(0, 99) >= (inject_tag_error > 0 ? 50 : tc_stall_pct);
+    tc_req_ready <= $urandom_range(0, 99) >= (inject_tag_error > 0 ? 50 : tc_stall_pct) && core_rst_n;
   end
 
   // transaction layer
 
   always @(posedge core_clk) begin
-    tl_wr_ready <= !tl_hold && $urandom_range(0, 99) >= tl_stall_pct;
+    tl_wr_ready <= !tl_hold && $urandom_range(0, 99) >= tl_stall_pct && core_rst_n;
   end
 
   // host: page requests and group responses
@@ -688,6 +725,10 @@ module rru_tb;
         hp_due.push_back(cycle + $urandom_range(host_delay_min, host_delay_max));
       end
     end
+
+    // a first beat taken as the core reset arrives never gets its second
+    if (!core_rst_n) pr_second = 0;
+
     if (!host_busy) begin
       host_pick = -1;
       if (host_inject.size() > 0) begin
@@ -708,7 +749,7 @@ module rru_tb;
       pr_rsp_valid <= host_busy;
       if (host_busy) pr_rsp <= r;
     end
-    pr_req_ready <= $urandom_range(0, 99) >= pr_stall_pct;
+    pr_req_ready <= $urandom_range(0, 99) >= pr_stall_pct && core_rst_n;
   end
 
   // read-return bus
@@ -901,6 +942,87 @@ module rru_tb;
     end
   endtask
 
+  // directed cases
+
+  task automatic issue_one(int ch);
+    int n;
+    int issued;
+    issued = ch_writes[ch];
+    ch_hold[ch] = 0;
+    n = 0;
+    while (ch_writes[ch] == issued) begin
+      @(negedge core_clk);
+      if (++n > 2000) fatal($sformatf("channel %0d issued no write", ch));
+    end
+    ch_hold[ch] = 1;
+  endtask
+
+  function automatic void push_arm_beat(int ch, int k, int field);
+    beat_t b;
+    b.channel = ch;
+    b.epoch = ch_epoch[ch];
+    b.kind = NEXT_ARM;
+    b.gen = ch_gen[ch];
+    b.desc = k;
+    b.field = field;
+    b.value = field_value(ch, k, field);
+    ck_q.push_back(b);
+    ch_arm_queued[ch] = 1;
+    ch_can_arm[ch] = 0;
+  endfunction
+
+  task automatic hold_next_beat();
+    int n;
+    n = 0;
+    while (ck_q.size() > 0 || ck_busy) begin
+      @(negedge core_clk);
+      if (++n > 500) fatal("the beats ahead of a held beat were not taken");
+    end
+    ck_pause = 1;
+  endtask
+
+  function automatic void hold_result(logic [51:0] page);
+    unmapped[page] = 1;
+    tc_held_page = page;
+    tc_held_seen = 0;
+    tc_holding = 1;
+  endfunction
+
+  // The held count beat and the held lookup result are presented so that the
+  // result is taken lag cycles after the beat. The result still comes within
+  // 10 cycles of its request for lags up to 5.
+  task automatic line_up(int lag, string what);
+    int n;
+    n = 0;
+    while (!tc_held_seen) begin
+      @(negedge core_clk);
+      if (++n > 1000) fatal($sformatf("%s: the held write was never looked up", what));
+    end
+    ck_taken_at = -1;
+    tc_taken_at = -1;
+    @(negedge core_clk);
+    for (int step = 0; step <= lag; step++) begin
+      ck_release = step == 0;
+      tc_release = step == lag;
+      @(negedge core_clk);
+    end
+    ck_release = 0;
+    tc_release = 0;
+    n = 0;
+    while (ck_taken_at < 0 || tc_taken_at < 0) begin
+      @(negedge core_clk);
+      if (++n > 20) fatal($sformatf("%s: the held beat or result was not taken", what));
+    end
+    if (tc_taken_at - ck_taken_at != lag)
+      fatal($sformatf("%s: result taken %0d cycles after the count beat, not %0d", what, tc_taken_at - ck_taken_at, lag));
+    if (tc_taken_at - tc_asked_at > 10)
+      fatal($sformatf("%s: held result taken %0d cycles after its request", what, tc_taken_at - tc_asked_at));
+  endtask
+
+  task automatic read_fields(int ch, bit working, output logic [31:0] value [8]);
+    for (int f = 0; f < 8; f++) reg_read(16'h1000 + 16'(working) * 16'h0200 + 16'(ch * 8 + f), value[f]);
+  endtask
+
   task automatic core_reset(int cycles);
     #0.29;
     core_rst_n = 0;
@@ -1003,20 +1125,12 @@ module rru_tb;
       wait_cycles(800);
     end
     if (miss_streak_max < 30) fatal($sformatf("longest run of consecutive miss results is only %0d", miss_streak_max));
-    print_rewind_figure();
-    quiesce();
-    read_checkpoints(0, 47);
-    finish_run();
-  endtask
 
-  task automatic run_miss_tl_stall();
-    activate(0, 47);
-    host_delay_min = 30;
+    // misses while the transaction layer is held
+    tc_lat_min = 2;
+    tc_lat_max = 10;
     host_delay_max = 60;
-    power_up();
-    open_on = 1;
-    traffic_on = 1;
-    wait_cycles(1200);
+    wait_cycles(400);
     for (int round = 0; round < 4; round++) begin
       force_miss_count = 1;
       tl_hold = 1;
@@ -1028,6 +1142,7 @@ module rru_tb;
     end
     print_rewind_figure();
     quiesce();
+    read_checkpoints(0, 47);
     finish_run();
   endtask
 
@@ -1487,6 +1602,20 @@ module rru_tb;
         reg_read(16'h0014, v);
       end
     end
+
+    // misses while a DROP_POP write is in flight
+    for (int round = 0; round < 6; round++) begin
+      fork
+        reg_write(16'h0002, 0);
+        begin
+          wait_cycles(round * 8);
+          force_miss_count = 2;
+        end
+      join
+      reg_read(16'h0001, v);
+      reg_read(16'h0014, v);
+      reg_read(16'h0010, v);
+    end
     for (int k = 0; k < 5; k++) begin
       reg_write(16'h0002, 32'hFFFF_FFFF);
       reg_read(16'h0001, v);
@@ -1644,6 +1773,199 @@ module rru_tb;
     finish_run();
   endtask
 
+  // count beat taken in the cycle that a miss of its channel is decided
+  task automatic cut_burst(int ch);
+    logic [31:0] stale_start;
+    logic [31:0] stale_end;
+    logic [31:0] state;
+    logic [31:0] working [8];
+    logic [31:0] committed [8];
+    int k;
+    int epoch;
+    ch_manual_arm[ch] = 1;
+    issue_one(ch);
+    issue_one(ch);
+    wait_cycles(30);
+    reg_read(16'h000E, stale_start);
+    k = ch_desc[ch];
+    epoch = ch_epoch[ch];
+    push_raw(ch, epoch, 0, 32'hC0DE_0000);
+    push_raw(ch, epoch, 3, 32'hC0DE_0003);
+    hold_next_beat();
+    push_raw(ch, epoch, 7, 32'hC0DE_0005);
+    hold_result(page_of(ch, k, ch_index[ch]));
+    host_hold = 1;
+    issue_one(ch);
+    line_up(0, "cut-off burst");
+    wait_rewind(ch, 200);
+    wait_cycles(60);
+    reg_read(16'h000E, stale_end);
+    if (16'(stale_end - stale_start) != 1)
+      fatal($sformatf("STALE_UPDATES rose by %0d across the cut-off count beat of channel %0d, expected 1", 16'(stale_end - stale_start), ch));
+    read_fields(ch, 1, working);
+    read_fields(ch, 0, committed);
+    for (int f = 0; f < 8; f++) begin
+      if (working[f][31:16] == 16'hC0DE) fatal($sformatf("W field %0d of channel %0d holds %h from the cut-off burst", f, ch, working[f]));
+      if (working[f] != committed[f]) fatal($sformatf("W field %0d of channel %0d is %h after its rewind, C holds %h", f, ch, working[f], committed[f]));
+    end
+    reg_read(16'h0100 + 16'(ch), state);
+    if (state[6] || state[23:8] != committed[7][15:0])
+      fatal($sformatf("channel %0d state %h after its rewind, expected nothing armed and count %0d", ch, state, committed[7][15:0]));
+    host_hold = 0;
+    ch_manual_arm[ch] = 0;
+  endtask
+
+  // an arm of channel y reaching W while channel x rewinds from W, the result
+  // of the miss taken lag cycles after the count beat
+  task automatic arm_against_rewind(int x, int y, int lag);
+    logic [31:0] x_working [8];
+    logic [31:0] y_working [8];
+    logic [31:0] value [8];
+    string what;
+    int k;
+    int n;
+    what = $sformatf("arm of channel %0d against the rewind of channel %0d", y, x);
+    n = 0;
+    while (!(ch_open[x] && ch_armed[x] && ch_desc[x] == 0 && ch_open[y] && ch_can_arm[y])) begin
+      @(negedge core_clk);
+      if (++n > 3000) fatal($sformatf("%s: the channels did not open and arm", what));
+    end
+    issue_one(y);
+    issue_one(y);
+    wait_cycles(20);
+    read_fields(x, 1, x_working);
+    read_fields(y, 1, y_working);
+
+    // x commits its first descriptor, held at the transaction layer, and its
+    // next write misses
+    tl_hold = 1;
+    host_hold = 1;
+    ch_rearm_hold[x] = 1;
+    k = ch_desc[y] + 1;
+    push_arm_beat(y, k, 3);
+    hold_next_beat();
+    push_arm_beat(y, k, 7);
+    hold_result(page_of(x, 1, 0));
+    issue_one(x);
+    issue_one(x);
+    line_up(lag, what);
+    wait_rewind(x, 200);
+    if (!ch_last_rewind[x][21]) fatal($sformatf("%s: REWIND lacks bit 21 with the commit of channel %0d pending", what, x));
+    wait_cycles(60);
+    read_fields(x, 0, value);
+    for (int f = 0; f < 8; f++) if (value[f] != x_working[f]) fatal($sformatf("%s: C field %0d of channel %0d is %h, expected %h", what, f, x, value[f], x_working[f]));
+    read_fields(x, 1, value);
+    for (int f = 0; f < 8; f++) if (value[f] != x_working[f]) fatal($sformatf("%s: W field %0d of channel %0d is %h, expected %h", what, f, x, value[f], x_working[f]));
+    y_working[3] = field_value(y, k, 3);
+    y_working[7] = field_value(y, k, 7);
+    read_fields(y, 1, value);
+    for (int f = 0; f < 8; f++) if (value[f] != y_working[f]) fatal($sformatf("%s: W field %0d of channel %0d is %h, expected %h", what, f, y, value[f], y_working[f]));
+    tl_hold = 0;
+    host_hold = 0;
+    ch_rearm_hold[x] = 0;
+    ch_manual_arm[y] = 0;
+  endtask
+
+  // The arm of channel z waits for the pushes of a full arm of channel p,
+  // which a restore of channel q slows down, and the only write of the
+  // descriptor of z leaves before the arm is done. The miss result of q is
+  // taken lag cycles after the count beat of p. A miss of z after its commit
+  // then restores W from C.
+  task automatic commit_during_arm(int z, int p, int q, int lag);
+    logic [31:0] state;
+    logic [31:0] expected [8];
+    logic [31:0] value [8];
+    string what;
+    int commits;
+    int n;
+    what = $sformatf("commit of channel %0d during its arm", z);
+    n = 0;
+    while (!(ch_open[z] && ch_can_arm[z] && ch_desc[z] == 0 && ch_index[z] == 0 && ch_can_arm[p] && ch_can_arm[q])) begin
+      @(negedge core_clk);
+      if (++n > 3000) fatal($sformatf("%s: the channels did not open", what));
+    end
+    issue_one(p);
+    issue_one(q);
+    wait_cycles(20);
+    read_fields(z, 1, expected);
+    expected[7] = field_value(z, 1, 7);
+
+    // two undo entries for q to pop
+    push_arm_beat(q, ch_desc[q] + 1, 2);
+    push_arm_beat(q, ch_desc[q] + 1, 7);
+    n = 0;
+    while (!ch_armed[q]) begin
+      @(negedge core_clk);
+      if (++n > 200) fatal($sformatf("%s: the arm of channel %0d was not taken", what, q));
+    end
+    wait_cycles(20);
+
+    for (int f = 0; f < 7; f++) push_arm_beat(p, ch_desc[p] + 1, f);
+    hold_next_beat();
+    push_arm_beat(p, ch_desc[p] + 1, 7);
+    push_arm_beat(z, 1, 7);
+    hold_result(page_of(q, ch_desc[q], ch_index[q]));
+    host_hold = 1;
+    ch_rearm_hold[q] = 1;
+    ch_rearm_hold[z] = 1;
+    commits = ch_commits[z];
+    ch_stop_desc[z] = 1;
+    ch_hold[z] = 0;
+    issue_one(q);
+    line_up(lag, what);
+    n = 0;
+    while (ch_commits[z] == commits || ch_writes[z] < 2) begin
+      @(negedge core_clk);
+      if (++n > 2000) fatal($sformatf("%s: no COMMIT of its first descriptor", what));
+    end
+    ch_hold[z] = 1;
+    ch_stop_desc[z] = -1;
+    wait_cycles(30);
+    unmapped[page_of(z, 1, 1)] = 1;
+    issue_one(z);
+    wait_rewind(z, 200);
+    if (ch_last_rewind[z][21]) fatal($sformatf("%s: REWIND has bit 21 with no commit pending", what));
+    wait_cycles(60);
+    read_fields(z, 0, value);
+    for (int f = 0; f < 8; f++) if (value[f] != expected[f]) fatal($sformatf("%s: C field %0d is %h, expected %h", what, f, value[f], expected[f]));
+    read_fields(z, 1, value);
+    for (int f = 0; f < 8; f++) if (value[f] != expected[f]) fatal($sformatf("%s: W field %0d is %h after the rewind, expected %h", what, f, value[f], expected[f]));
+    reg_read(16'h0100 + 16'(z), state);
+    if (state[6] || state[23:8] != desc_size(z, 1))
+      fatal($sformatf("%s: channel state %h after the rewind, expected nothing armed and count %0d", what, state, desc_size(z, 1)));
+    host_hold = 0;
+    ch_rearm_hold[q] = 0;
+    ch_rearm_hold[z] = 0;
+    ch_manual_arm[z] = 0;
+    ch_manual_arm[p] = 0;
+    ch_manual_arm[q] = 0;
+  endtask
+
+  task automatic run_collisions();
+    tc_lat_min = 2;
+    tc_lat_max = 2;
+    for (int ch = 10; ch <= 40; ch++) begin
+      ch_hold[ch] = 1;
+      ch_manual_arm[ch] = ch < 20 || ch > 25;
+      if (ch <= 13 || ch >= 20 && ch <= 25) begin
+        size_tab[desc_key(ch, 0)] = 1;
+        size_tab[desc_key(ch, 1)] = 4;
+      end
+    end
+    activate(10, 17);
+    activate(20, 35);
+    activate(40, 40);
+    power_up();
+    open_on = 1;
+    traffic_on = 1;
+    wait_cycles(100);
+    cut_burst(40);
+    for (int lag = 0; lag <= 5; lag++) arm_against_rewind(20 + lag, 30 + lag, lag);
+    for (int lag = 0; lag <= 3; lag++) commit_during_arm(10 + lag, 14 + lag, 26 + lag, lag);
+    quiesce();
+    finish_run();
+  endtask
+
   initial begin
     for (int ch = 0; ch < 128; ch++) begin
       ch_limit[ch] = 1 << 20;
@@ -1652,7 +1974,6 @@ module rru_tb;
     case (test)
       "workload": run_workload();
       "miss_burst": run_miss_burst();
-      "miss_tl_stall": run_miss_tl_stall();
       "rewind_mid": run_rewind_mid();
       "short_desc": run_short_desc();
       "protocol": run_protocol();
@@ -1662,6 +1983,7 @@ module rru_tb;
       "first_miss": run_first_miss();
       "drain": run_drain();
       "random": run_random();
+      "collisions": run_collisions();
       default: fatal($sformatf("unknown test %s", test));
     endcase
   end
