@@ -10,7 +10,7 @@ stitch: place
 	$(call stage,$(BUILD_DIR)/4_1_stitch.odb,$(BACKEND_COMMON) flow/scripts/stitch.tcl $(DESIGN_DIR)/stitch.tcl $(BUILD_DIR)/3_place.odb,$(call timed,4_1_stitch) $(OPENROAD) flow/scripts/stitch.tcl 2>&1 | tee $(LOG_DIR)/4_1_stitch.log)
 
 cts: stitch
-	$(call stage,$(BUILD_DIR)/4_cts.odb,$(BACKEND_COMMON) flow/scripts/cts.tcl $(DESIGN_DIR)/cts.tcl $(BUILD_DIR)/4_1_stitch.odb,$(call timed,4_2_cts) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_2_cts.log)
+	$(call stage,$(BUILD_DIR)/4_cts.odb,$(BACKEND_COMMON) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/scan_order.tcl $(DESIGN_DIR)/cts.tcl $(BUILD_DIR)/4_1_stitch.odb,$(call timed,4_2_cts) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_2_cts.log)
 
 grt: cts
 	$(call stage,$(BUILD_DIR)/5_1_grt.odb,$(BACKEND_COMMON) flow/scripts/global_route.tcl $(DESIGN_DIR)/route.tcl $(BUILD_DIR)/4_cts.odb,$(call timed,5_1_grt) xvfb-run -a $(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log)
@@ -37,8 +37,9 @@ gds: final
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_2_gds.log)
 
 SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
+SCAN_ORDER ?= $(BUILD_DIR)/reports/4_cts.scan_chains.txt
 scan-shift:
-	tests/scan_shift/run.sh $(SCAN_NETLIST) $(BUILD_DIR)/reports/scan_chains.txt $(BUILD_DIR)/scan_shift
+	tests/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_ORDER) $(BUILD_DIR)/scan_shift
 
 # own checks on the routed block
 .PHONY: stage-gates final-checks fit-rc correlation check-cases signoff

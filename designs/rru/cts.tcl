@@ -1,7 +1,12 @@
-set clock_wire_layer M5
+# Global route gives leaf nets the signal layers, and they land on M2 and M3.
+# The tree is built with M3 wire so that leaf clusters are sized for them.
+set clock_wire_layer M3
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set cts_sink_cluster_size 20
-set cts_sink_cluster_diameter 50
+set cts_sink_cluster_diameter 25
+# With 64 registers a gate, the enables of the split gates were the worst
+# paths at global route, since each enable spreads over all its copies.
+set clock_gate_max_sinks 128
 
 set setup_margin_ps $setup_guard_band(cts)
 set hold_margin_ps 10

@@ -1,5 +1,3 @@
-set utilization 0.52
-set aspect_ratio 1.5
 set core_margin 1.08
 set strip_width 15.0
 set channel_width 10.0
@@ -31,16 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is 1.5 to 1 and the core sits inside it by core_margin m on every
-# side, so the die height H solves (1.5 H - 2m)(H - 2m) = A.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# Fixed at RTL freeze. The frozen netlist has 15,859.5 um2 of cells with scan
+# and 7,393.6 um2 of macros, and a core of 1.5 to 1 at 52% holds them inside
+# a margin of core_margin on every side.
+set core_width 259.524
+set core_height 172.260
 set margin2 [expr {2 * $core_margin}]
-set a $aspect_ratio
-set b [expr {-$margin2 * ($aspect_ratio + 1)}]
-set c [expr {$margin2 * $margin2 - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_height [expr {round(($die_height - $margin2) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect_ratio * $die_height - $margin2) / $site_width) * $site_width}]
 set die_width [expr {$core_width + $margin2}]
 set die_height [expr {$core_height + $margin2}]
 initialize_floorplan -site asap7sc7p5t \

@@ -6,6 +6,10 @@ source [file join $design_dir cts.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] clock_gates.tcl]
+split_clock_gates $clock_gate_max_sinks
+detailed_placement
+
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the flops. They are taken off the clock net here and hung on the
@@ -29,6 +33,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list [read_lines [file join $tech_dir cts_buffers.txt]] \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
+  -balance_levels \
   -sink_clustering_size $cts_sink_cluster_size \
   -sink_clustering_max_diameter $cts_sink_cluster_diameter \
   -apply_ndr none \
@@ -92,6 +97,9 @@ foreach {iterm root} $macro_clocks {
   $iterm connect $best
   puts [format "cts: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
 }
+
+source [file join [file dirname [info script]] scan_order.tcl]
+reorder_scan_chains [file join $report_dir scan_chains.txt] [file join $report_dir 4_cts.scan_chains.txt]
 
 # timing with the tree
 # The port budgets count from the mean arrival at the registers, so the
