@@ -494,10 +494,10 @@ No port accepts a transfer while the logic behind it is in reset.
 A core reset alone (``core_rst_n`` low, ``reg_rst_n`` high) clears every channel to
 closed and empties the buffer, the staging register, the command queues, the
 dropped-header FIFO, the undo log and the allocated tokens, and clears the
-counters. From the third rising edge of ``core_clk`` after ``core_rst_n`` falls, and for as
-long as it is held, every valid output of the core is low and every ready output
-is low. Before that edge at power-up the outputs are undefined and must be
-ignored. When it ends:
+counters. A transfer can still take place at each of the first three rising edges of
+``core_clk`` after ``core_rst_n`` falls. After the third, and for as long as the
+reset is held, every valid output of the core is low and every ready output is
+low. Until then at power-up the outputs are undefined and must be ignored. When it ends:
 
 - ``tc_rsp_ready`` and ``pr_rsp_ready`` are high from the first cycle, and results
   are discarded for 26 cycles, the longest time in which the translation cache

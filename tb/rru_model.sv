@@ -188,6 +188,8 @@ module rru_model (
   logic [127:0] m_hdr [RING];
   int m_token [RING];
   bit m_notoken [RING];
+  int m_free [RING];
+  string m_free_note [RING];
   bit m_absorbed [RING];
   bit m_may_plain [RING];
   int m_commit_cmd [RING];
@@ -202,7 +204,9 @@ module rru_model (
   // tokens
   int tok_state [256];
   longint tok_free_time [256];
+  bit tok_freed_in_reset [256];
   int tok_miss [256];
+  int ch_last_miss [128];
 
   // expected commands other than REWIND
   int next_cid;
@@ -484,6 +488,27 @@ module rru_model (
     return n;
   endfunction
 
+  // the free tokens, listed when few are left
+  function automatic string free_note();
+    string note;
+    note = "";
+    for (int t = 0; t < 256; t++) begin
+      if (tok_state[t] != T_FREE && tok_state[t] != T_LIMBO) continue;
+      if (note != "") note = {note, ", "};
+      if (tok_state[t] == T_LIMBO) note = {note, $sformatf("token %0d (request discarded at a core reset)", t)};
+      else if (tok_freed_in_reset[t]) note = {note, $sformatf("token %0d (freed at cycle %0d by a group response taken as the core reset arrived)", t, tok_free_time[t])};
+      else if (tok_free_time[t] < 0) note = {note, $sformatf("token %0d (not yet allocated)", t)};
+      else note = {note, $sformatf("token %0d (freed at cycle %0d)", t, tok_free_time[t])};
+    end
+    if (unbound > 0) return $sformatf(" after %0d earlier misses take theirs from %s", unbound, note);
+    return $sformatf(": %s", note);
+  endfunction
+
+  function automatic void no_token_fail(int mid, string what);
+    fail($sformatf("%s: the unit found no free token for the miss of channel %0d at cycle %0d, but the model had %0d free%s",
+      what, m_ch[mid], m_t[mid], m_free[mid], m_free_note[mid]));
+  endfunction
+
   function automatic void set_epoch(int ch, int epoch, bit tracked);
     ch_ep_prev[ch] = ch_epoch[ch];
     ch_ep_time[ch] = tracked ? cycle : -1000;
@@ -631,6 +656,8 @@ module rru_model (
     if (m_notoken[mid]) begin
       if (token != 0) fail($sformatf("REWIND of channel %0d with no free token carries token %0d", m_ch[mid], token));
       void'(expect_cmd(OP_ABORT, m_ch[mid], 4, 0, 0, 0));
+    end else if (token == 0 && tok_state[0] != T_FREE && tok_state[0] != T_LIMBO) begin
+      no_token_fail(mid, "REWIND carries token 0, which is in use");
     end else begin
       bind_token(mid, token, "REWIND");
     end
@@ -707,7 +734,19 @@ module rru_model (
     int ch;
     int id;
     int k;
+    bit expected;
     ch = c[8:2];
+
+    // with token 0 free in the model, a REWIND carrying it was taken as a grant,
+    // so running out of tokens shows only here
+    if (c[1:0] == OP_ABORT && c[23:21] == 4 && ch_last_miss[ch] >= 0) begin
+      expected = 0;
+      foreach (cmd_q[j]) if (c_live[cmd_q[j]] && c_ch[cmd_q[j]] == ch && c_op[cmd_q[j]] == OP_ABORT && c_cause[cmd_q[j]] == 4) expected = 1;
+      if (!expected) begin
+        no_token_fail(ch_last_miss[ch], "ABORT cause 4");
+        return;
+      end
+    end
     id = -1;
     for (k = 0; k < cmd_q.size(); k++) begin
       if (c_live[cmd_q[k]] && c_ch[cmd_q[k]] == ch) begin
@@ -870,7 +909,10 @@ module rru_model (
     ch_rem[ch] = ck_c[ch][7][15:0];
     m_f0[mid] = ck_c[ch][0];
     if (cycle - ch_last_beat[ch] <= 4 || stg_valid && stg_ch == ch) cnt_add(C_STALE, 0, 2);
-    if (free_tokens() <= 0) begin
+    ch_last_miss[ch] = mid;
+    m_free[mid] = free_tokens();
+    m_free_note[mid] = m_free[mid] + unbound <= 8 ? free_note() : "";
+    if (m_free[mid] <= 0) begin
       m_notoken[mid] = 1;
     end else begin
       m_notoken[mid] = 0;
@@ -949,6 +991,7 @@ module rru_model (
         ch = m_ch[mid];
         tok_state[token] = T_FREE;
         tok_free_time[token] = cycle;
+        tok_freed_in_reset[token] = rst_state == R_GRACE;
         if (ch_open[ch] && ch_epoch[ch] == m_epoch[mid]) begin
           if (pr_rsp[12:9] == 0) void'(expect_cmd(OP_RESUME, ch, 0, token, 0, 0));
           else void'(expect_cmd(OP_ABORT, ch, 0, token, pr_rsp[12:9], 0));
@@ -959,6 +1002,7 @@ module rru_model (
       T_WITHHELD: begin
         tok_state[token] = T_FREE;
         tok_free_time[token] = cycle;
+        tok_freed_in_reset[token] = rst_state == R_GRACE;
         cnt_add(C_RSP_DROPS, 0, 1);
       end
       default: cnt_add(C_RSP_DROPS, 1, 1);
@@ -1485,6 +1529,7 @@ module rru_model (
       tok_state[t] = T_FREE;
       tok_free_time[t] = -1000;
     end
+    for (int ch = 0; ch < 128; ch++) ch_last_miss[ch] = -1;
     model_reset(1);
     rst_start = -1000;
   end

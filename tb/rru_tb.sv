@@ -698,11 +698,20 @@ module rru_tb;
   int host_pick;
   int host_requests;
   int host_last_token = -1;
+  bit host_token_seen [256];
+
+  // one held response can be presented at a chosen edge
+  bit host_release;
+  int host_release_group;
+  bit host_release_out;
+  longint host_release_taken;
 
   always @(posedge core_clk) begin
     logic [31:0] r;
     if (pr_rsp_valid && pr_rsp_ready) begin
       host_busy = 0;
+      if (host_release_out) host_release_taken = stamp;
+      host_release_out = 0;
       if (host_pick >= 0) begin
         if (hp_code[host_pick] == 0) unmapped.delete(hp_page[host_pick]);
         hp_page.delete(host_pick);
@@ -719,6 +728,7 @@ module rru_tb;
         pr_second = 0;
         host_requests++;
         host_last_token = pr_req[59:52];
+        host_token_seen[pr_req[59:52]] = 1;
         hp_page.push_back(pr_first_page);
         hp_group.push_back(pr_req[60:52]);
         hp_code.push_back($urandom_range(0, 99) < host_fail_pct ? 4'($urandom_range(1, 15)) : 4'd0);
@@ -734,6 +744,19 @@ module rru_tb;
       if (host_inject.size() > 0) begin
         r = host_inject.pop_front();
         host_busy = 1;
+      end else if (host_release) begin
+        host_release = 0;
+        for (int j = 0; j < hp_group.size(); j++) begin
+          if (hp_group[j] == host_release_group) begin
+            host_pick = j;
+            break;
+          end
+        end
+        if (host_pick >= 0) begin
+          r = {$urandom_range(0, 524287), hp_code[host_pick], hp_group[host_pick]};
+          host_busy = 1;
+          host_release_out = 1;
+        end
       end else if (!host_hold) begin
         for (int j = 0; j < hp_due.size(); j++) begin
           if (hp_due[j] <= cycle + 1) begin
@@ -1454,9 +1477,116 @@ module rru_tb;
     finish_run();
   endtask
 
+  // settle with every token free and no page request held by the host
+  task automatic free_all_tokens();
+    int quiet;
+    int n;
+    miss_per_10k = 0;
+    force_miss_count = 0;
+    unmapped.delete();
+    host_hold = 0;
+    quiet = 0;
+    n = 0;
+    while (quiet < 100) begin
+      @(posedge core_clk);
+      quiet = (hp_due.size() == 0 && !host_busy && model.free_tokens() == 256) ? quiet + 1 : 0;
+      if (++n > 20000) fatal("page requests still outstanding before the directed core reset");
+    end
+  endtask
+
+  // Rounds of misses on every channel with the host holding its responses,
+  // each round after the first behind a core reset, until a miss finds no
+  // token free. Every channel is running before its next write is made to
+  // miss, so the misses of a round take tokens back to back.
+  task automatic take_every_token(int token, string what);
+    logic [31:0] status;
+    int n;
+    int seen;
+    for (int t = 0; t < 256; t++) host_token_seen[t] = 0;
+    no_token_aborts = 0;
+    host_hold = 1;
+    activate(0, model.nch - 1);
+    for (int round = 0; round < 8 && no_token_aborts == 0; round++) begin
+      if (round > 0) begin
+        core_reset(20);
+        unmapped.delete();
+        wait_until_accepting();
+      end
+      n = 0;
+      for (int ch = 0; ch < model.nch; ch++) begin
+        while (!ch_open[ch]) begin
+          @(posedge core_clk);
+          if (++n > 3000) fatal($sformatf("channel %0d did not reopen after the core reset", ch));
+        end
+      end
+      wait_cycles(20);
+      for (int ch = 0; ch < model.nch; ch++) begin
+        unmapped[page_of(ch, ch_desc[ch], 0)] = 1;
+        unmapped[page_of(ch, ch_desc[ch], ch_index[ch])] = 1;
+      end
+      wait_cycles(700);
+    end
+    if (no_token_aborts == 0) fatal("no miss found every token taken");
+
+    seen = 0;
+    for (int t = 0; t < 256; t++) seen += host_token_seen[t];
+    if (!host_token_seen[token])
+      fatal($sformatf("%s: token %0d was not allocated again before a miss found no token free (%0d tokens allocated)", what, token, seen));
+    if (seen != 256) fatal($sformatf("%s: %0d tokens allocated before a miss found none free, expected 256", what, seen));
+    reg_read(16'h0001, status);
+    host_hold = 0;
+  endtask
+
+  // The response to a held page request is presented so that it is taken at
+  // the given rising edge of core_clk after core_rst_n falls, while
+  // pr_rsp_ready is still high. It ends its request, so its token must be
+  // allocated again.
+  task automatic response_at_reset(int rise);
+    int n;
+    int requests;
+    int group;
+    longint fell_at;
+    string what;
+
+    free_all_tokens();
+    host_hold = 1;
+    requests = host_requests;
+    force_miss_count = 1;
+    n = 0;
+    while (host_requests == requests) begin
+      @(posedge core_clk);
+      if (++n > 5000) fatal("no page request was sent");
+    end
+    group = host_last_token;
+    what = $sformatf("group response for token %0d taken at rising edge %0d after core_rst_n fell", group, rise);
+    wait_cycles(20);
+
+    // the host presents the response at the edge before the one that takes it
+    host_release_group = group;
+    host_release_taken = -1;
+    @(negedge core_clk);
+    host_release = rise == 1;
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    fell_at = stamp;
+    if (rise > 1) begin
+      repeat (rise - 2) @(negedge core_clk);
+      host_release = 1;
+    end
+    wait_cycles(20);
+    if (host_release_taken < 0) fatal($sformatf("%s: the response was not taken", what));
+    if (host_release_taken - fell_at + 1 != rise)
+      fatal($sformatf("%s: the response was taken at edge %0d instead", what, host_release_taken - fell_at + 1));
+    #0.41;
+    core_rst_n = 1;
+    $display("%s", what);
+    wait_until_accepting();
+    take_every_token(group, what);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] v;
-    int n;
     activate(0, 47);
     size_mode = 3;
     miss_per_10k = 60;
@@ -1486,35 +1616,7 @@ module rru_tb;
     reg_read(16'h0001, v);
     read_counters();
 
-    // tokens withheld over core resets run out, so that a miss finds none free
-    miss_per_10k = 0;
-    host_hold = 1;
-    activate(0, model.nch - 1);
-
-    // every channel is running before its next write is made to miss, so the
-    // misses of a round come in consecutive cycles and take tokens back to back
-    for (int round = 0; round < 8 && no_token_aborts == 0; round++) begin
-      if (round > 0) begin
-        core_reset(20);
-        unmapped.delete();
-        wait_until_accepting();
-        n = 0;
-        for (int ch = 0; ch < model.nch; ch++) begin
-          while (!ch_open[ch]) begin
-            @(posedge core_clk);
-            if (++n > 3000) fatal($sformatf("channel %0d did not reopen after the core reset", ch));
-          end
-        end
-        wait_cycles(20);
-      end
-      for (int ch = 0; ch < model.nch; ch++) begin
-        unmapped[page_of(ch, ch_desc[ch], 0)] = 1;
-        unmapped[page_of(ch, ch_desc[ch], ch_index[ch])] = 1;
-      end
-      wait_cycles(700);
-    end
-    reg_read(16'h0001, v);
-    if (no_token_aborts == 0) fatal("no miss found every token taken");
+    for (int rise = 1; rise <= 3; rise++) response_at_reset(rise);
     host_hold = 0;
     quiesce();
     finish_run();
