@@ -75,3 +75,58 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - not written
      - not written
      - cts-1.rst
+   * - cts-2
+     - 1dc725b (trial netlist)
+     - clock trees with M3 wire, 25 um clusters, 64-register gates
+     - -62.8
+     - -2,315
+     - -54.6
+     - n/a
+     - not run
+     - 19,408
+     - 122,903
+     - cts-2.rst
+   * - grt-2
+     - 36c12e5 (cts-1 database)
+     - global route with 50 setup moves and hold repair
+     - -56.9 (after setup repair)
+     - -227,500
+     - -114.6 (repair stalled)
+     - see record
+     - not run
+     - see record
+     - see record
+     - cts-2.rst
+   * - synth-3
+     - 280396f (RTL freeze)
+     - synthesis, 48 channels
+     - +277.5
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 14,038
+     - 95,811
+     - cts-3.rst
+   * - place-2
+     - 1dc725b
+     - detailed placement with repair, frozen outline
+     - +61.4
+     - 0
+     - not read
+     - 0 (estimate)
+     - not run
+     - 16,344 (stitched, with scan)
+     - 99,912
+     - cts-3.rst
+   * - cts-3
+     - 1dc725b
+     - split clock gates, scan chains reordered by leaf
+     - -40.9
+     - -914
+     - +4.7
+     - n/a
+     - not run
+     - 18,211
+     - 111,016
+     - cts-3.rst

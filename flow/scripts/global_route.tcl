@@ -82,9 +82,12 @@ repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps 
 unset_dont_use $buffers
 apply_dont_use
 
-global_route -start_incremental
+# The repaired design is legalized and routed again from scratch. The
+# incremental route after hold repair of run grt-2 had not ended after 75
+# minutes, against about 30 for a whole route.
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_grt_repaired_congestion.rpt]
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file [file join $report_dir 5_1_grt_repaired_congestion.rpt]
 
 check_supplies global_route
 check_legal global_route
