@@ -73,3 +73,20 @@ database:
 The reorder now runs in the clock tree stage, ahead of repair. The run cts-2
 was stopped in its global route repair, since its tree settings had been
 superseded.
+
+Run grt-2 took the cts-1 database through global route again, with setup
+repair capped at 50 moves. Global route had no overflow. Slew repair brought
+setup to -173.6 ps, the 50 moves to -56.9 ps (TNS -227,500 ps), and hold
+repair then took the fast-corner hold from -159.4 ps to -114.6 ps, where it
+stalled on a scan input while TNS fell from -5,037 to -667 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 795 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -159.368 | -5036.899 | u_control.u_ckpt.arm_old[70]$_DFF_P_/SI
+        740 |       0 |     441 |            0 |    +0.3% | -114.601 | -666.577 | u_control.u_ckpt.arm_old[118]$_DFF_P_/SI
+
+Legalization after the repair moved the placement by 2% of its wire length,
+and the incremental global route that followed had not ended 75 minutes later,
+when the run was stopped. Its database was not written. The stage now routes
+the repaired design again from scratch.

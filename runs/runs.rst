@@ -88,14 +88,14 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - cts-2.rst
    * - grt-2
      - 36c12e5 (cts-1 database)
-     - global route with 50 setup moves and hold repair
+     - global route with 50 setup moves and hold repair, stopped in the route after repair
      - -56.9 (after setup repair)
      - -227,500
      - -114.6 (repair stalled)
-     - see record
+     - 0 before repair
      - not run
-     - see record
-     - see record
+     - not written
+     - not written
      - cts-2.rst
    * - synth-3
      - 280396f (RTL freeze)
