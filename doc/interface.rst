@@ -400,8 +400,9 @@ request outstanding, is dropped and RSP_DROPS counts it. Otherwise the token's
 request is no longer outstanding. If the token was allocated since the last
 core reset, its record is read, RESUME (code 0) or ABORT cause 0 (any other code)
 is queued for its channel if the channel's epoch still equals the record's, and
-the token is freed. After ABORT cause 0 or 4 the channel stays open at its rewind
-point.
+the token is freed. The response code of ABORT cause 0 is that of the group
+response that retired its token, whatever responses arrive before the ABORT is
+presented. After ABORT cause 0 or 4 the channel stays open at its rewind point.
 
 A page request is outstanding from the transfer of its second beat. An arm whose
 count beat is applied in the same cycle as a result that brings the channel's

@@ -388,6 +388,13 @@ place-1). Each side of the bus column then has (258.9 - 2 x 15 - 30) / 2 =
 99.4 um, so every macro row fits with more than 20 um to spare, and the middle
 band is 172.0 - 46.8 - 42.0 = 83.2 um high.
 
+The outline was fixed at RTL freeze (commit 280396f), whose netlist has 95,811
+cells, 14,038.3 um2 of cells and 15,859.5 um2 once every flop is counted at its
+scan flop's size (run synth-3). The core is (15,859.5 + 7,393.6) / 0.52 =
+44,717 um2, taken as 259.524 x 172.260 um on the site and row grid, in a die of
+261.684 x 174.420 um with the 1.08 um margin. The floorplan stage now sets
+these figures instead of deriving them.
+
 Macro rows
 ~~~~~~~~~~
 

@@ -183,6 +183,8 @@ module rru_tb;
   int host_delay_max = 60;
   int host_fail_pct;
   bit host_hold;
+  int host_fail_channel = -1;
+  int host_fails [128];
   logic [31:0] host_inject [$];
 
   bit ch_active [128];
@@ -293,6 +295,7 @@ module rru_tb;
   int ch_commits [128];
   int ch_resumes [128];
   int ch_aborts [128];
+  int ch_failed [128];
   int ch_writes [128];
   logic [63:0] ch_last_rewind [128];
   int no_token_aborts;
@@ -424,6 +427,7 @@ module rru_tb;
       2'd2: begin
         ch_aborts[ch]++;
         if (c[23:21] == 4) no_token_aborts++;
+        if (c[23:21] == 0) ch_failed[ch]++;
         if (c[23:21] == 0 || c[23:21] == 4) ch_waiting[ch] = 0;
         if (c[23:21] == 3) begin
           ch_open[ch] = 0;
@@ -708,6 +712,7 @@ module rru_tb;
 
   always @(posedge core_clk) begin
     logic [31:0] r;
+    int ch;
     if (pr_rsp_valid && pr_rsp_ready) begin
       host_busy = 0;
       if (host_release_out) host_release_taken = stamp;
@@ -731,8 +736,18 @@ module rru_tb;
         host_token_seen[pr_req[59:52]] = 1;
         hp_page.push_back(pr_first_page);
         hp_group.push_back(pr_req[60:52]);
-        hp_code.push_back($urandom_range(0, 99) < host_fail_pct ? 4'($urandom_range(1, 15)) : 4'd0);
-        hp_due.push_back(cycle + $urandom_range(host_delay_min, host_delay_max));
+
+        // the first two requests of the chosen channel fail at once, each with
+        // another code
+        ch = pr_req[27:21];
+        if (ch == host_fail_channel && host_fails[ch] < 2) begin
+          hp_code.push_back(4'(1 + (ch + host_fails[ch]) % 15));
+          hp_due.push_back(cycle);
+          host_fails[ch]++;
+        end else begin
+          hp_code.push_back($urandom_range(0, 99) < host_fail_pct ? 4'($urandom_range(1, 15)) : 4'd0);
+          hp_due.push_back(cycle + $urandom_range(host_delay_min, host_delay_max));
+        end
       end
     end
 
@@ -767,6 +782,11 @@ module rru_tb;
         if (host_pick >= 0) begin
           r = {$urandom_range(0, 524287), hp_code[host_pick], hp_group[host_pick]};
           host_busy = 1;
+
+          // while a channel is chosen, a failure is followed by a response
+          // with group bit 8 set and code 0, which is dropped
+          if (host_fail_channel >= 0 && hp_code[host_pick] != 0)
+            host_inject.push_back({19'($urandom_range(0, 524287)), 4'd0, 1'b1, hp_group[host_pick][7:0]});
         end
       end
       pr_rsp_valid <= host_busy;
@@ -1134,6 +1154,7 @@ module rru_tb;
   endtask
 
   task automatic run_miss_burst();
+    int n;
     activate(0, 47);
     tc_lat_min = 6;
     tc_lat_max = 6;
@@ -1163,6 +1184,37 @@ module rru_tb;
       tl_hold = 0;
       wait_cycles(400);
     end
+
+    // A page request of each channel in turn fails at once. Its miss comes
+    // right after a burst of misses on the other channels, so that the ABORT
+    // waits behind their restores while later responses arrive. The reissue
+    // then runs alone to the same page and fails again with the next code.
+    for (int ch = 0; ch < 48; ch++) begin
+      n = 0;
+      while (!eligible(ch)) begin
+        @(posedge core_clk);
+        if (++n > 2000) fatal($sformatf("channel %0d was not ready to write before its failed page request", ch));
+      end
+      ch_hold[ch] = 1;
+      host_fail_channel = ch;
+      force_miss_count = 16;
+      n = 0;
+      while (force_miss_count > 0) begin
+        @(posedge core_clk);
+        if (++n > 2000) fatal("the burst of misses ahead of a failed page request was not issued");
+      end
+      unmapped[page_of(ch, ch_desc[ch], ch_index[ch])] = 1;
+      issue_one(ch);
+      for (int expected = 1; expected <= 2; expected++) begin
+        n = 0;
+        while (ch_failed[ch] < expected) begin
+          @(posedge core_clk);
+          if (++n > 3000) fatal($sformatf("channel %0d had %0d ABORTs for failed page requests, expected %0d", ch, ch_failed[ch], expected));
+        end
+        for (int other = 0; other < 48; other++) ch_hold[other] = expected == 1 && other != ch;
+      end
+    end
+    host_fail_channel = -1;
     print_rewind_figure();
     quiesce();
     read_checkpoints(0, 47);
@@ -1969,28 +2021,42 @@ module rru_tb;
   endtask
 
   // The arm of channel z waits for the pushes of a full arm of channel p,
-  // which a restore of channel q slows down, and the only write of the
-  // descriptor of z leaves before the arm is done. The miss result of q is
-  // taken lag cycles after the count beat of p. A miss of z after its commit
-  // then restores W from C.
-  task automatic commit_during_arm(int z, int p, int q, int lag);
+  // which a restore of channel q slows down, and the last write of the
+  // current descriptor of z leaves before the arm is done. The miss result of
+  // q is taken lag cycles after the count beat of p. A miss of z after its
+  // commit then restores W from C. The short form checks field 7 alone.
+  task automatic commit_during_arm(int z, int p, int q, int lag, bit full);
     logic [31:0] state;
     logic [31:0] expected [8];
     logic [31:0] value [8];
+    logic [31:0] count_field;
     string what;
     int commits;
+    int writes;
+    int k;
     int n;
     what = $sformatf("commit of channel %0d during its arm", z);
+
+    // z stops at the last write of its descriptor for want of an arm
+    ch_manual_arm[z] = 1;
+    ch_hold[z] = 0;
     n = 0;
-    while (!(ch_open[z] && ch_can_arm[z] && ch_desc[z] == 0 && ch_index[z] == 0 && ch_can_arm[p] && ch_can_arm[q])) begin
+    while (!(ch_open[z] && !ch_waiting[z] && ch_can_arm[z] && !ch_armed[z] && !ch_arm_queued[z]
+             && ch_index[z] == desc_size(z, ch_desc[z]) - 1 && ch_can_arm[p] && ch_can_arm[q])) begin
       @(negedge core_clk);
-      if (++n > 3000) fatal($sformatf("%s: the channels did not open", what));
+      if (++n > 3000) fatal($sformatf("%s: the channels did not reach their starting points", what));
     end
+    ch_hold[z] = 1;
+    k = ch_desc[z];
+    count_field = field_value(z, k + 1, 7);
     issue_one(p);
     issue_one(q);
     wait_cycles(20);
-    read_fields(z, 1, expected);
-    expected[7] = field_value(z, 1, 7);
+    if (full) begin
+      read_fields(z, 1, expected);
+      expected[0] = field_value(z, k + 1, 0);
+      expected[7] = count_field;
+    end
 
     // two undo entries for q to pop
     push_arm_beat(q, ch_desc[q] + 1, 2);
@@ -2005,51 +2071,75 @@ module rru_tb;
     for (int f = 0; f < 7; f++) push_arm_beat(p, ch_desc[p] + 1, f);
     hold_next_beat();
     push_arm_beat(p, ch_desc[p] + 1, 7);
-    push_arm_beat(z, 1, 7);
+    push_arm_beat(z, k + 1, 0);
+    push_arm_beat(z, k + 1, 7);
     hold_result(page_of(q, ch_desc[q], ch_index[q]));
     host_hold = 1;
     ch_rearm_hold[q] = 1;
     ch_rearm_hold[z] = 1;
     commits = ch_commits[z];
-    ch_stop_desc[z] = 1;
+    writes = ch_writes[z];
+    ch_stop_desc[z] = k + 1;
     ch_hold[z] = 0;
     issue_one(q);
     line_up(lag, what);
     n = 0;
-    while (ch_commits[z] == commits || ch_writes[z] < 2) begin
+    while (ch_commits[z] == commits || ch_writes[z] < writes + 2) begin
       @(negedge core_clk);
-      if (++n > 2000) fatal($sformatf("%s: no COMMIT of its first descriptor", what));
+      if (++n > 2000) fatal($sformatf("%s: no COMMIT of descriptor %0d", what, k));
     end
     ch_hold[z] = 1;
     ch_stop_desc[z] = -1;
     wait_cycles(30);
-    unmapped[page_of(z, 1, 1)] = 1;
+    unmapped[page_of(z, k + 1, 1)] = 1;
     issue_one(z);
     wait_rewind(z, 200);
     if (ch_last_rewind[z][21]) fatal($sformatf("%s: REWIND has bit 21 with no commit pending", what));
     wait_cycles(60);
-    read_fields(z, 0, value);
-    for (int f = 0; f < 8; f++) if (value[f] != expected[f]) fatal($sformatf("%s: C field %0d is %h, expected %h", what, f, value[f], expected[f]));
-    read_fields(z, 1, value);
-    for (int f = 0; f < 8; f++) if (value[f] != expected[f]) fatal($sformatf("%s: W field %0d is %h after the rewind, expected %h", what, f, value[f], expected[f]));
+    if (full) begin
+      read_fields(z, 0, value);
+      for (int f = 0; f < 8; f++) if (value[f] != expected[f]) fatal($sformatf("%s: C field %0d is %h, expected %h", what, f, value[f], expected[f]));
+      read_fields(z, 1, value);
+      for (int f = 0; f < 8; f++) if (value[f] != expected[f]) fatal($sformatf("%s: W field %0d is %h after the rewind, expected %h", what, f, value[f], expected[f]));
+    end else begin
+      reg_read(16'h1000 + 16'(z * 8 + 7), value[0]);
+      reg_read(16'h1200 + 16'(z * 8 + 7), value[1]);
+      if (value[0] != count_field) fatal($sformatf("%s: C field 7 is %h, expected %h", what, value[0], count_field));
+      if (value[1] != count_field) fatal($sformatf("%s: W field 7 is %h after the rewind, expected %h", what, value[1], count_field));
+    end
     reg_read(16'h0100 + 16'(z), state);
-    if (state[6] || state[23:8] != desc_size(z, 1))
-      fatal($sformatf("%s: channel state %h after the rewind, expected nothing armed and count %0d", what, state, desc_size(z, 1)));
+    if (state[6] || state[23:8] != desc_size(z, k + 1))
+      fatal($sformatf("%s: channel state %h after the rewind, expected nothing armed and count %0d", what, state, desc_size(z, k + 1)));
     host_hold = 0;
     ch_rearm_hold[q] = 0;
     ch_rearm_hold[z] = 0;
-    ch_manual_arm[z] = 0;
-    ch_manual_arm[p] = 0;
-    ch_manual_arm[q] = 0;
+  endtask
+
+  // the channel runs to the end of its descriptor, whose commit frees the undo
+  // entries of its arm, so that the log never fills and arms keep their pushes
+  task automatic finish_descriptor(int ch);
+    int commits;
+    int n;
+    commits = ch_commits[ch];
+    ch_stop_desc[ch] = ch_desc[ch] + 1;
+    ch_hold[ch] = 0;
+    n = 0;
+    while (ch_commits[ch] == commits) begin
+      @(negedge core_clk);
+      if (++n > 2000) fatal($sformatf("channel %0d did not commit its descriptor", ch));
+    end
+    ch_hold[ch] = 1;
+    ch_stop_desc[ch] = -1;
   endtask
 
   task automatic run_collisions();
+    int p;
     tc_lat_min = 2;
     tc_lat_max = 2;
-    for (int ch = 10; ch <= 40; ch++) begin
+    for (int ch = 0; ch < 48; ch++) begin
       ch_hold[ch] = 1;
       ch_manual_arm[ch] = ch < 20 || ch > 25;
-      if (ch <= 13 || ch >= 20 && ch <= 25) begin
+      if (!(ch >= 14 && ch <= 17 || ch >= 26 && ch <= 35 || ch == 40)) begin
         size_tab[desc_key(ch, 0)] = 1;
         size_tab[desc_key(ch, 1)] = 4;
       end
@@ -2063,7 +2153,19 @@ module rru_tb;
     wait_cycles(100);
     cut_burst(40);
     for (int lag = 0; lag <= 5; lag++) arm_against_rewind(20 + lag, 30 + lag, lag);
-    for (int lag = 0; lag <= 3; lag++) commit_during_arm(10 + lag, 14 + lag, 26 + lag, lag);
+    for (int lag = 0; lag <= 3; lag++) commit_during_arm(10 + lag, 14 + lag, 26 + lag, lag, 1);
+
+    // every other channel in turn, each lending itself as p to the next
+    activate(0, 47);
+    p = 13;
+    for (int z = 0; z < 48; z++) begin
+      if (z >= 10 && z <= 13 || z == 26) continue;
+      commit_during_arm(z, p, 26, z % 4, 0);
+      finish_descriptor(p);
+      p = z;
+    end
+    commit_during_arm(26, p, 10, 2, 0);
+    for (int ch = 0; ch < 48; ch++) ch_manual_arm[ch] = 0;
     quiesce();
     finish_run();
   endtask
