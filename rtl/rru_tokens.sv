@@ -307,7 +307,7 @@ module rru_tokens #(
     .ce(rec_ce),
     .we(rec_we),
     .addr(rec_addr),
-    .wdata(rec_wdata[67:34]),
+    .wdata({1'b1, 4'd0, rec_wdata[62:34]}),
     .rdata(rec_rdata[67:34])
   );
 
@@ -361,7 +361,7 @@ module rru_tokens #(
   );
 
   always_ff @(posedge out_clk[0]) begin
-    out_head <= out_load ? first_beat : out_next;
+    out_head <= out_load ? first_beat : {4'b0110, out_next[59:0]};
   end
 
   always_ff @(posedge out_clk[1]) begin
@@ -390,7 +390,10 @@ module rru_tokens #(
   end
 
   assign pr_req_valid = out_valid[0];
-  assign pr_req = out_head;
+  // The fixed flags of both beats are driven as constants rather than taken
+  // from registers, which synthesis would replace by constants anyway and
+  // which would then have no partner in the netlist for the RTL comparison.
+  assign pr_req = {1'b0, out_head[62], 1'b1, 1'b0, out_head[59:0]};
 
   // response input buffer
   logic [1:0][12:0] rsp_entry;

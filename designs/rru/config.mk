@@ -34,6 +34,9 @@ export SYNTH_CLOCK_GATE_CELL = ICGx2_ASAP7_75t_R
 # ABC's own adders, so it is left empty. ABC_AREA and hierarchical synthesis
 # each lowered the worst core_clk slack on the first full RTL.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS =
+# Yosys re-encodes the state machines of rru_ckpt with extra state bits, which
+# the sign-off comparison with the RTL could not match (run cts-3), so they
+# keep their RTL encoding.
+export SYNTH_ARGS = -nofsm
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
