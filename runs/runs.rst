@@ -130,3 +130,25 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 18,211
      - 111,016
      - cts-3.rst
+   * - grt-3
+     - bab6c93
+     - global route with repair, routed again after repair
+     - -173.0
+     - -52,252
+     - -19.2
+     - 0
+     - not run
+     - 18,362
+     - 112,182
+     - cts-3.rst
+   * - synth-4
+     - 88a2a74
+     - synthesis with the RTL's state encoding
+     - +244.8
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 13,968
+     - 95,477
+     - cts-3.rst
