@@ -101,3 +101,11 @@ constants, so 924 registers had no partner and 3,066 next states and
 ``pr_req[61]`` differed. Synthesis now keeps the RTL's state encoding and the
 RTL drives those flags as constants (commit 88a2a74). The frozen pass is being
 rebuilt from that synthesis, so no detailed route was started on grt-3.
+
+.. image:: images/grt-3.png
+
+.. image:: images/grt-3_congestion.png
+
+The congestion map is hottest in the west half of the middle band, below W
+and C, where the checkpoint staging, the undo log and the write buffer's
+western registers meet.

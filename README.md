@@ -11,7 +11,7 @@ block is one flat level, `rru`, on ASAP7: 850 MHz, 48 channels, about 95,000
 cells and ten SRAMs, built with OpenROAD-flow-scripts for synthesis and the
 project's own Tcl stages after it.
 
-![placed block](runs/images/3_place.png)
+![globally routed block, run grt-3](runs/images/grt-3.png)
 
 The block is **not signed off**. The RTL is frozen, and its netlist has been
 placed in the frozen outline and taken through clock trees with split clock
