@@ -109,3 +109,9 @@ rebuilt from that synthesis, so no detailed route was started on grt-3.
 The congestion map is hottest in the west half of the middle band, below W
 and C, where the checkpoint staging, the undo log and the write buffer's
 western registers meet.
+
+The netlist of 88a2a74 (synth-4, 95,477 cells, 13,967.8 um2) passed the
+comparison with the RTL on its floorplan database, with 31 of 77,619 compare
+points resting on 20,000 random cycles. Placed in the fixed outline (place-3)
+it met timing with +55.8 ps on core_clk and +94.5 ps on fab_clk, 19.2 ps short
+of the placement guard band.

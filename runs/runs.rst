@@ -152,3 +152,14 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 13,968
      - 95,477
      - cts-3.rst
+   * - place-3
+     - 88a2a74
+     - detailed placement with repair, synth-4 netlist
+     - +55.8
+     - 0
+     - not read
+     - 0 (estimate)
+     - not run
+     - not read
+     - not read
+     - cts-3.rst
