@@ -41,8 +41,7 @@ Targets and results
 
 Flow figures come from the frozen RTL (280396f) with the flow scripts of commit
 1dc725b to the clock tree and bab6c93 for global route (runs place-2, cts-3
-and grt-3). Bench
-figures are from commit cf68275. The run names refer to runs/runs.rst.
+and grt-3). Bench figures are from commit cf68275. The run names refer to runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,8 +79,8 @@ Closed:
   designed from the data flow, power grid, scan flop swap and placement with
   timing repair at both corners.
 - Scan stitching into 16 chains, reordered by clock leaf after the tree. The
-  project's scan shift simulation passes every chain of the cts-3 netlist and
-  fails, as it must, on a chain with one SI moved.
+  project's scan shift simulation passes every chain of the cts-3 netlist. It
+  was seen to fail on a chain with one SI moved (run cts-1).
 - The project's own checks for the routed block: stage gates, final checks
   (SLVT share, utilization, placement), the correlation report and the layer
   RC fit. Each fails on its planted bad input (`make check-cases`, in CI); the
@@ -91,11 +90,16 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 
-- Global route of the frozen netlist with timing repair (run grt-3), then
-  detailed routing, the GDS and the whole sign-off run in both modes.
+- The netlist of 88a2a74 through the back end again: placed (run place-3),
+  CTS4_STATE. Then detailed routing, the GDS and the whole sign-off run in both
+  modes.
+- Setup at global route is -173.0 ps (run grt-3). Repair gained 100 ps on its
+  own incremental routes and lost it when the design was routed again, so the
+  remaining setup is for a repair on the extracted routed database, as a
+  scripted ECO stage.
 - IR drop, correlation and the fitted layer RC, which need the routed block.
 - Setup after the tree misses the 60 ps guard band (-40.9 ps), and placement
-  misses the 75 ps band by 13.6 ps.
+  misses the 75 ps band by 13.6 ps (run place-2) and 19.2 ps (run place-3).
 
 Known weaknesses, not yet answered:
 
@@ -118,7 +122,7 @@ Known weaknesses, not yet answered:
 - Clock skew after the tree is still 320 ps on core_clk (latency 252 to 572 ps,
   the macros last), and the gate enables of the split clock gates are among the
   worst setup paths.
-- CI took 26 and 31 minutes on two clean checkouts, over the 20-minute aim;
+- CI took 29 minutes on a clean checkout of cf68275, over the 20-minute aim;
   synthesis and global placement take most of it.
 
 Tools
