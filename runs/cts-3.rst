@@ -115,3 +115,19 @@ comparison with the RTL on its floorplan database, with 31 of 77,619 compare
 points resting on 20,000 random cycles. Placed in the fixed outline (place-3)
 it met timing with +55.8 ps on core_clk and +94.5 ps on fab_clk, 19.2 ps short
 of the placement guard band.
+
+The clock-tree stage on that placement (cts-4, same settings as cts-3) took 19
+minutes and added 6,074 hold buffers, with setup -79.7 ps (TNS -4,992 ps) and
+hold -35.6 ps at SS and -30.8 ps at FF. Hold repair stopped on scan enable
+pins it could not fix within the setup margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4977 endpoints with hold violations.
+       final |      58 |    6074 |            0 |    +2.5% | -37.708 | -1238.966 | u_control.u_ckpt.discard_queue[251]$_DFFE_PP_/SE
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   4_cts: 110662 cells, cell area 18127.8 um2, macros 7393.6 um2, taps and fill 181.3 um2, utilization 57.1%
+
+The scan enable reaches every flop from one port through a buffer tree built
+before the clock tree, so flops on late leaves see it early. It is held at 0
+in the functional mode, and the misses matter for the shift mode only.

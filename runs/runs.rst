@@ -163,3 +163,14 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - not read
      - not read
      - cts-3.rst
+   * - cts-4
+     - 88a2a74
+     - clock trees as cts-3, synth-4 netlist
+     - -79.7
+     - -4,992
+     - -30.8 (-35.6 at SS)
+     - n/a
+     - not run
+     - 18,128
+     - 110,662
+     - cts-3.rst
