@@ -131,3 +131,9 @@ pins it could not fix within the setup margin:
 The scan enable reaches every flop from one port through a buffer tree built
 before the clock tree, so flops on late leaves see it early. It is held at 0
 in the functional mode, and the misses matter for the shift mode only.
+
+Global route of cts-4 (grt-4) had no overflow, with usage close to grt-3's
+(M2 51.4%, M3 47.7%, M4 45.6%, M5 31.9%, M6 31.6%, M7 10.3%). Before repair,
+setup read -204.6 ps with TNS -218,715 ps over 3,753 endpoints, and hold
+-46.5 ps at SS and -71.9 ps at FF. Its repair was still running when this
+record was written, and its database was not saved.

@@ -174,3 +174,14 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 18,128
      - 110,662
      - cts-3.rst
+   * - grt-4
+     - 88a2a74
+     - global route of cts-4, before repair; repair not finished
+     - -204.6 (before repair)
+     - -218,715
+     - -71.9 (before repair)
+     - 0
+     - not run
+     - not written
+     - not written
+     - cts-3.rst

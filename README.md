@@ -91,8 +91,10 @@ Closed:
 Open (each stands in signoff/pending with its figure):
 
 - The netlist of 88a2a74 through the back end again: placed (run place-3),
-  CTS4_STATE. Then detailed routing, the GDS and the whole sign-off run in both
-  modes.
+  with clock trees (run cts-4: setup -79.7 ps, hold -30.8 ps at FF) and a
+  global route without overflow (grt-4: -204.6 ps before repair) whose repair
+  has not finished. Then detailed routing, the GDS and the whole sign-off run
+  in both modes.
 - Setup at global route is -173.0 ps (run grt-3). Repair gained 100 ps on its
   own incremental routes and lost it when the design was routed again, so the
   remaining setup is for a repair on the extracted routed database, as a
@@ -119,6 +121,9 @@ Known weaknesses, not yet answered:
 - A restore waits behind the restores and commits of other channels, so during
   a burst of misses a CKPT read of W can return the value before the restore
   for more than 64 cycles after the miss.
+- The scan enable's buffer tree is built before the clock tree, so flops on
+  late leaves see it early: in run cts-4 hold repair stopped at -37.7 ps on
+  scan enable pins, which the shift mode times.
 - Clock skew after the tree is still 320 ps on core_clk (latency 252 to 572 ps,
   the macros last), and the gate enables of the split clock gates are among the
   worst setup paths.
