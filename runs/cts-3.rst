@@ -1,4 +1,4 @@
-synth-3 to grt-3: the frozen netlist
+synth-3 to grt-4: the frozen netlist
 =====================================
 
 The RTL was frozen at 280396f after three fixes that failing runs called for:
