@@ -7,6 +7,11 @@ source [file join $design_dir route.tcl]
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 
+# The first routed pass goes on to GDS and sign-off with any violations the
+# router leaves, so that sign-off measures them (the count is printed and
+# reports/5_route_drc.rpt lists them). ROUTE_ALLOW_VIOLATIONS=0 stops instead.
+set route_allow_violations [expr {[info exists ::env(ROUTE_ALLOW_VIOLATIONS)] ? $::env(ROUTE_ALLOW_VIOLATIONS) : 1}]
+
 set violations_report [file join $report_dir 5_route_drc.rpt]
 detailed_route -output_drc $violations_report -droute_end_iter $route_end_iteration -verbose 1
 
@@ -17,8 +22,11 @@ if {[file exists $violations_report]} {
   close $channel
 }
 puts "detailed route: $markers violations left"
-if {$markers > 0} {
+if {$markers > 0 && !$route_allow_violations} {
   save_stage 5_route_failed
   fail "detailed route ends with $markers violations, see reports/5_route_drc.rpt"
+}
+if {$markers > 0} {
+  puts "WARNING: detailed route ends with $markers violations, kept for sign-off's routing and drc checks to measure"
 }
 save_stage 5_route

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage $::env(FINAL_SOURCE)
 source [file join $design_dir route.tcl]
 
 filler_placement $fill_cells
@@ -21,6 +21,10 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 # The extraction is timed only once it is read back as SPEF: straight after
 # extract_parasitics the nets carried no wire capacitance.
 write_spef [file join $build_dir 6_final.spef]
-read_spef [file join $build_dir 6_final.spef]
+# Read once for each corner: one read left the fast corner's hold a few ps
+# off sign-off's on another block.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir 6_final.spef]
+}
 report_corner_timing 6_final
 report_clock_skew -digits 1

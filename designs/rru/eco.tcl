@@ -1,0 +1,9 @@
+# timing ECO on the routed database (flow/scripts/eco.tcl)
+# Repair aims at sign-off's own margin of 0 ps plus a little for the change
+# from the ECO's estimates on the rerouted nets to their extraction.
+set eco_setup_margin_ps 10
+set eco_hold_margin_ps 5
+# Each move costs a reroute of its nets, so the worst 2% of the failing
+# endpoints are worked, within a fixed number of moves.
+set eco_repair_tns_percent 2
+set eco_repair_max_iterations 300
