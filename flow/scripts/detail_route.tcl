@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] backend.tcl]
 set ::clock_tree_built 1
 load_stage 5_1_grt
 source [file join $design_dir route.tcl]
+source [file join $design_dir detail_route.tcl]
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 
