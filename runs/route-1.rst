@@ -94,3 +94,39 @@ This path is the main miss of the pass.
 
 The congestion map is hottest in the west half of the middle band, as in
 grt-3.
+
+Detailed route (route-1)
+------------------------
+
+The first detailed route of grt-5, on eight threads, needed 94 minutes for
+its first iteration, which left 110,761 violations. Its second iteration had
+done a tenth of its work after 20 more minutes, so the run was stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 110761.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1413      0   1923      0    157      0     53      0
+   EOL                  0   2748      0    696      0    794      0    172      0     61      0     11
+   Metal Spacing      125   2365      0   3164      0   6276      0   4133      0  12821      0     44
+   NS Metal             0      7      0      1      0     18      0      1      0      6      0      8
+   Recheck             34   9307      0   6567      0   2403      0    666      0    207      0     15
+   Rect Only            0   3983      0   1522      0   4302      0   6802      0    381      0      8
+   Short                0   5748    320   2071     66   2284    202   1898     33   1054      2      4
+   eolKeepOut           0  14194      0   2929      0   4876      0   1504      0    322      0     60
+   [INFO DRT-0267] cpu time = 12:10:16, elapsed time = 01:33:45, memory = 41297.32 (MB), peak = 42652.86 (MB)
+
+M6 carries 12,821 spacing violations on 172,300 um of wire, while M3 has
+3,164 on 364,482 um. The grid joins every rail to every M9 strap of its net
+by a stack of single vias, with a landing on each layer from M3 to M8. With
+straps every 4.8 um for each net and rails every 0.54 um, those stacks stand
+in columns 2.4 um apart with one landing on every rail, about 34,000 stacks in
+all. The horizontal layers M4 and M6 meet one landing on each rail's track
+every 2.4 um.
+
+The pass was then run again on twelve threads with the last iteration set to
+1. Its first iteration took 45 minutes and gave the same 110,761 violations,
+and it then began the second, since the last iteration is counted from 0. It
+was stopped and run a third time with the last iteration set to 0
+(designs/rru/detail_route.tcl), so that the final stage, the GDS and
+sign-off could measure a routed block in this session.

@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 load_stage $::env(FINAL_SOURCE)
 source [file join $design_dir route.tcl]
 
+# fill of every threshold flavour
+# The filler placement keeps each gap's implant, so every flavour in use needs
+# its own fillers (DPL-0050 with the LVT ones alone).
+set fill_cells {}
+foreach vt $vt_flavours {
+  set tag [dict get $vt_tags $vt]
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fill_cells
 check_supplies final
 check_legal final
