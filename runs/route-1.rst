@@ -130,3 +130,52 @@ and it then began the second, since the last iteration is counted from 0. It
 was stopped and run a third time with the last iteration set to 0
 (designs/rru/detail_route.tcl), so that the final stage, the GDS and
 sign-off could measure a routed block in this session.
+
+The third run took 48 minutes (45 GB peak) and ended after the first
+iteration with the router's count of 110,761 violations, as before. Its
+report lists at most 10,000 of each type, 58,692 in all, and the stage's own
+count of 58,692 comes from that report, so it understates.
+
+The violations in the report were sorted by their x position modulo 2.4 um,
+the pitch of the stack columns. On M6, 91.9% of them fall in one 0.1 um band
+(x modulo 2.4 between 0.2 and 0.3 um), against 4.2% for an even spread. M3
+has 12.7% and M4 9.4% in the same band, while M2, which holds 21,616 of the
+listed violations, is spread almost evenly (its largest band holds 5.9%):
+
+.. code-block:: text
+
+   layer  listed  largest band  band (x mod 2.4, um)
+   M2      21616      5.9%        2.0 - 2.1
+   M3       8376     12.7%        0.2 - 0.3
+   M4       9543      9.4%        0.2 - 0.3
+   M5       7733      7.1%        0.4 - 0.5
+   M6       7112     91.9%        0.2 - 0.3
+
+So the stacked vias of the grid cause almost all of the M6 violations and a
+part of those on M3 and M4, and M2 is crowded by pin access throughout. The
+next pass needs fewer stacks (fewer M9 straps, or stacks on every second
+rail) within the 3% drop target, and less demand on M2.
+
+Final stage and GDS
+-------------------
+
+The final stage first stopped with DPL-0050, since the filler placement keeps
+each gap's implant and only LVT fillers were named. With the fillers of every
+flavour in use it placed 628,913 fillers and took 5 minutes, and the GDS
+(248 MB) was streamed in 24 seconds. Timing of the extracted block, with the
+SPEF read for each corner, is 86 ps worse than at global route:
+
+.. code-block:: text
+
+   corner   clock         setup WNS      setup TNS    failing     hold WNS
+   slow     core_clk         -286.1      -479200.1       4156        -22.4
+   slow     fab_clk           -15.8          -25.8          4         32.0
+   slow     reg_clk          5410.5            0.0          0         19.8
+   fast     core_clk          116.1            0.0          0        -18.0
+   fast     fab_clk           174.3            0.0          0          9.8
+   fast     reg_clk          5643.2            0.0          0          8.1
+
+The worst path is the one of grt-5, from u_gate.res_entry_channel[0] to
+u_control.u_rewind.remaining_q[365]. Setup skew on core_clk reads 273.9 ps,
+between a source latency of 529.7 ps and a target latency of 278.1 ps at a
+clock gate.
