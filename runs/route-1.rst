@@ -179,3 +179,105 @@ The worst path is the one of grt-5, from u_gate.res_entry_channel[0] to
 u_control.u_rewind.remaining_q[365]. Setup skew on core_clk reads 273.9 ps,
 between a source latency of 529.7 ps and a target latency of 278.1 ps at a
 clock gate.
+
+Sign-off (route-1)
+------------------
+
+``make signoff`` was run on the routed database of commit 910f650 with eight
+jobs. Its sign-off run was stopped after 47 minutes, before the timing audits
+of func and shift at SS had ended. Those ran single-threaded for 27 minutes
+and had passed 972 and 1,164 of their 2,994 ports. Every other check had
+ended by then:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 34 s
+   FAIL  structure    7 of 8 items passed, 45 s
+   PASS  bench        17 of 17 items passed, 53 s
+   FAIL  antenna      0 of 1 items passed, 90 s
+   FAIL  placement    4 of 5 items passed, 129 s
+   FAIL  equiv        6 of 7 items passed, 175 s
+   PASS  coverage     3 of 3 items passed, 193 s
+   FAIL  crossings    6 of 7 items passed, 199 s
+   FAIL  gatesim      24 of 25 items passed, 593 s
+   FAIL  grid         7 of 8 items passed, 604 s
+   FAIL  power        5 of 6 items passed, 731 s
+   OPEN  lvs          6 of 7 items passed, 822 s
+   OPEN  drc          3 of 33 items passed, 1009 s
+   PASS  mutants      2 of 2 items passed, 1041 s
+   FAIL  parasitics   3 of 4 items passed, 1128 s
+   OPEN  electrical   1 of 13 items passed, 1128 s
+   OPEN  slack        29 of 36 items passed, 1132 s
+   FAIL  corners      11 of 12 items passed, 1132 s
+   FAIL  rtl          7 of 8 items passed, 1252 s
+
+.. code-block:: text
+
+   OPEN  lvs      fail shorts: 2514 shorts: ck_value[8] to rw_cmd[3], VDD to VSS to _000005_ to _000007_, ...
+   OPEN  drc      fail rule/M4.AUX.3: 1219 of 'M4 may not bend'
+                  fail rule/M4.S.1: 1333 of 'Min. vertical spacing between M4 : 24nm'
+                  fail rule/M5.AUX.3: 1363 of 'M5 may not bend'
+   OPEN  electrical  fail slew/func/SS: 489 pins over; worst _153939_/A 0.5874 ns (at most 0.32)
+                  fail capacitance/func/SS: 1 pins over; worst hold33089/Y 24.29 fF (at most 23.04)
+   OPEN  slack    fail setup/func/SS: -0.28612 ns (at least 0), u_gate.res_entry_channel[0]$_DFF_P_/QN to
+                    u_control.u_rewind.remaining_q[365]$_SDFFE_PN0P_/D; 3967 of 51240 endpoints miss
+                  fail hold/func/FF: -0.018934 ns (at least 0), scan_in[7] to
+                    u_control.u_tokens.g_queue[6].entry_value[14]$_DFF_P_/SI; 21 of 51186 endpoints miss
+
+Each FAIL above failed only on its own row of signoff/pending, with the note
+"nothing fails under the pending row", so those checks passed and their rows
+were removed. Routing, ir, clocks, sdc, constrained, exceptions, levels,
+goals, faults and record did not end. The VDD drop analysis had ended, with 0.80% (5.62 mV) at
+78.6 mW fed over the M9 block pins.
+
+Sign-off's setup slack equals the flow's own extracted figure (-286.1 ps).
+The lvs shorts and the drc markers come from the routing violations that the
+first iteration left.
+
+The project's own checks ran on the same database beside the sign-off run,
+through the same make targets that ``make signoff`` calls after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, final netlist
+     - pass, 16 of 16 chains (462 s)
+   * - four-state reset run
+     - pass (18 s)
+   * - final checks
+     - pass: SLVT 9.1% of logic cells, rows 50.9% used, placement legal
+   * - floorplan check
+     - pass
+   * - stage gates
+     - 7 failed (placement, tree, global route and sign-off setup of
+       core_clk and fab_clk, see signoff/pending)
+   * - correlation
+     - 4 failed: global route reads 73.6 ps (mean) above extraction, all 500
+       worst endpoints beyond 50 ps, largest 101.8 ps; capacitance M3
+       -11.8% and M7 -25.2% (the other layers within 10%)
+
+The layer RC fitted on this block (flow/tech/layer_rc_fit.csv) is used from
+the next pass on:
+
+.. code-block:: text
+
+   layer  platform C (fF/um)  fitted C  platform R (ohm/um)  fitted R
+   M2          0.1845          0.1829          46.23           29.76
+   M3          0.1540          0.1745          36.33           31.31
+   M4          0.1894          0.2030          20.31           18.02
+   M5          0.1716          0.1896          19.30           18.99
+   M6          0.1761          0.1884          11.86           11.87
+   M7          0.1470          0.1967          12.53           12.50
+
+.. image:: images/route-1.png
+
+Next pass, in order of gain: fewer stacked vias in the grid, the
+res_entry_channel decode (a register stage in the control unit or a region
+that keeps the gate's response registers next to it), and an ECO repair on
+the routed database once detailed routing converges.

@@ -185,3 +185,25 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - not written
      - not written
      - cts-3.rst
+   * - grt-5
+     - 06111d2
+     - global route of cts-4, repaired and routed again, no hold check from scan_en
+     - -200.6
+     - -256,414
+     - -13.7
+     - 0
+     - not run
+     - 18,240
+     - 111,484
+     - route-1.rst
+   * - route-1
+     - 910f650
+     - first iteration of detailed route, final stage, GDS, sign-off run stopped before its timing audits ended
+     - -286.1 (extracted)
+     - -479,200
+     - -18.0 (extracted)
+     - 0
+     - 110,761 router violations; lvs 2,514 shorts; drc 30 rules
+     - 18,240
+     - 111,484
+     - route-1.rst
