@@ -14,14 +14,17 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bo
 set route_allow_violations [expr {[info exists ::env(ROUTE_ALLOW_VIOLATIONS)] ? $::env(ROUTE_ALLOW_VIOLATIONS) : 1}]
 
 set violations_report [file join $report_dir 5_route_drc.rpt]
+utl::teeStringBegin
 detailed_route -output_drc $violations_report -droute_end_iter $route_end_iteration -verbose 1
+set route_log [utl::teeStringEnd]
 
-set markers 0
-if {[file exists $violations_report]} {
-  set channel [open $violations_report r]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+# The report lists at most 10,000 violations of each type, so the count is
+# the router's own, from its last DRT-0199 line.
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+if {[llength $counts] == 0} {
+  fail "detailed route printed no violation count (DRT-0199)"
 }
+set markers [lindex $counts end]
 puts "detailed route: $markers violations left"
 if {$markers > 0 && !$route_allow_violations} {
   save_stage 5_route_failed

@@ -126,13 +126,14 @@ global_route -end_incremental
 check_supplies eco
 
 set violations_report [file join $report_dir 5_3_eco_drc.rpt]
+utl::teeStringBegin
 detailed_route -output_drc $violations_report -droute_end_iter $route_end_iteration -verbose 1
-set markers 0
-if {[file exists $violations_report]} {
-  set channel [open $violations_report r]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+set route_log [utl::teeStringEnd]
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+if {[llength $counts] == 0} {
+  fail "detailed route printed no violation count (DRT-0199)"
 }
+set markers [lindex $counts end]
 puts "eco: detailed route ends with $markers violations"
 save_stage 5_3_eco
 

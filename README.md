@@ -153,9 +153,9 @@ Known weaknesses, not yet answered:
 - Clock skew reads 273.9 ps on core_clk in the final stage (latency 278 to
   530 ps), and the gate enables of the split clock gates are among the worst
   setup paths.
-- The detailed-route stage's count (58,692) is read from the router's
-  report, which lists at most 10,000 violations of each type. The router's
-  own count is 110,761.
+- The detailed-route stage of route-1 printed 58,692 violations, read from
+  the router's report, which lists at most 10,000 of each type. The stage now
+  takes the router's own count (110,761 there), and has not run since.
 
 Tools
 -----
