@@ -133,16 +133,15 @@ Known weaknesses, not yet answered:
   fix was left out of the freeze, because it inverted the order again when a
   second COMMIT became owed before the first was presented, and no run reaches
   it.
-- Four mutants survive the bench. Mutants 25 and 94 change only the contents
-  of u_gate's departure-report queue (wait_channel), which reaches no output,
-  since its head is read only together with a flag that the same load clears.
-  That queue is logic that serves no function, and is a candidate for removal
-  at the next RTL change. Mutant 107 adds a term to the clearing of a token's
-  outstanding bit that can act only when the head response is already judged
-  bad. Mutant 97 loads the token and code held for a retiring response in
-  every state instead of one, and the head of the response queue is not
-  expected to change while a response retires. None of the four has a proof
-  of equivalence yet.
+- Four mutants survive the bench, and none can be caught by it
+  (`tests/mutants/run.sh`, SymbiYosys k-induction from a start with every flop
+  at zero, 48 channels). Mutants 97 and 107 are proved to change no output of
+  rru_tokens. Mutants 25 and 94 change u_gate's dep_channel only while
+  dep_commit is low, and every reader of dep_channel in rru is gated by
+  dep_valid and dep_commit, so no port of rru changes. The proofs treat the
+  clock gates as enables and do not cover other power-up values. The
+  departure queue (wait_channel) serves no function at rru level and is a
+  candidate for removal at the next RTL change.
 - A restore waits behind the restores and commits of other channels, so during
   a burst of misses a CKPT read of W can return the value before the restore
   for more than 64 cycles after the miss.
