@@ -9,10 +9,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # The rails reach M9 through single-cut stacks, which take one track on each
-# layer from M3 to M7. Most of the static drop is on the rails between two
-# stacks, so the M9 pitch of 4.8 um for each net is set by the rails of dense
-# register rows. It also puts every macro under a whole strap of both nets.
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 4.8 -offset 1.6 -extend_to_boundary
+# layer from M3 to M7. At a pitch of 4.8 um for each net (run route-1) the
+# stacks' landings caused 92% of the M6 routing violations, while the worst
+# drop was 0.80% at clock leaf buffers beside the macros. A pitch of 7.2 um
+# takes a third of the stacks away and still puts every macro, the narrowest
+# 8.93 um wide, under a whole strap of both nets.
+add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 7.2 -offset 1.6 -extend_to_boundary
 
 # M8 runs along the rails and a stack cannot pass through an M8 strap, so the
 # M8 straps are narrow and centred between two rails, clear of the stack pads.

@@ -22,6 +22,8 @@ set clock_bottom_layer M4
 set layer_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 100
 
+set slew_margin_percent 20
+set cap_margin_percent 20
 set setup_margin_ps $setup_guard_band(global_route)
 set hold_margin_ps 10
 set max_utilization 75

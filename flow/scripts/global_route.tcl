@@ -63,7 +63,10 @@ estimate_parasitics -global_routing
 report_corner_timing 5_1_grt_before_repair
 
 # repair on route estimates
-repair_design -max_utilization $max_utilization
+# Extraction of route-1 read slews up to 587 ps against the 320 ps limit, so
+# slew and load are repaired with a margin.
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent \
+  -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization \
   -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations -verbose
 
