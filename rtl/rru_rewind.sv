@@ -149,10 +149,16 @@ module rru_rewind
   logic [CH-1:0]        commit_pending_q;
   logic [CH-1:0]        commit_copy_q;
 
+  // the flags for counts of 0 and 1 share the compare of the upper 15 bits
+  logic [CH-1:0] count_upper_zero;
+  logic [CH-1:0] channel_count_one;
+
   for (genvar c = 0; c < CH; c++) begin : g_export
     assign channel_open[c] = open_q[c];
     assign channel_epochs[c*4 +: 4] = epoch_q[c];
-    assign channel_count_zero[c] = remaining_q[c] == 16'd0;
+    assign count_upper_zero[c] = remaining_q[c][15:1] == 15'd0;
+    assign channel_count_zero[c] = count_upper_zero[c] && !remaining_q[c][0];
+    assign channel_count_one[c] = count_upper_zero[c] && remaining_q[c][0];
     assign channel_armed_zero[c] = armed_q[c] == 16'd0;
     assign channel_commit_pending[c] = commit_pending_q[c];
   end
@@ -233,6 +239,10 @@ module rru_rewind
   logic          sel_commit_pending;
   logic          sel_commit_copy;
   logic          stale;
+  logic          epoch_current;
+  logic [CH-1:0] entry_counted;
+  logic          hit_now;
+  logic          miss_now;
   logic          no_count;
   logic          count_one;
   logic          decide_hit;
@@ -262,13 +272,23 @@ module rru_rewind
   assign sel_commit_pending = commit_pending_q[entry_channel];
   assign sel_commit_copy = commit_copy_q[entry_channel];
 
-  assign stale = !sel_open || sel_epoch != res_entry_epoch;
+  assign epoch_current = sel_epoch == res_entry_epoch;
+  assign stale = !sel_open || !epoch_current;
   assign no_count = sel_remaining == 16'd0;
   assign count_one = sel_remaining == 16'd1;
   assign remaining_less_one = sel_remaining - 16'd1;
 
-  assign decide_hit = r1_match && !stale && !no_count && r0_hit;
-  assign decide_miss = r1_match && !stale && !no_count && !r0_hit;
+  // Hits and misses are decided from each channel's own count flags rather
+  // than from the selected count, which keeps the 16-bit select and compare
+  // off the paths into every channel's state (run route-1, -286 ps).
+  for (genvar c = 0; c < CH; c++) begin : g_counted
+    assign entry_counted[c] = entry_onehot[c] && open_q[c] && !channel_count_zero[c];
+  end
+
+  assign hit_now = r1_match && epoch_current && r0_hit;
+  assign miss_now = r1_match && epoch_current && !r0_hit;
+  assign decide_hit = hit_now && |entry_counted;
+  assign decide_miss = miss_now && |entry_counted;
   assign decide_drop = r1_match && !stale && no_count;
 
   assign r0_pending = r1_match;
@@ -332,7 +352,9 @@ module rru_rewind
     logic restore_here;
     logic commit_clear_here;
     logic retire_here;
-    logic decide_here;
+    logic hit_here;
+    logic miss_here;
+    logic count_one_here;
     logic departure_here;
     logic commit_decided;
     logic [15:0] armed_eff;
@@ -340,9 +362,11 @@ module rru_rewind
     assign restore_here = restore_done && restore_channel == 6'(c);
     assign commit_clear_here = commit_clear && commit_clear_channel == 6'(c);
     assign retire_here = retire_valid && retire_channel == 7'(c);
-    assign decide_here = entry_onehot[c];
+    assign hit_here = hit_now && entry_counted[c];
+    assign miss_here = miss_now && entry_counted[c];
+    assign count_one_here = channel_count_one[c];
     assign departure_here = dep_valid && dep_commit && dep_channel == 7'(c);
-    assign commit_decided = decide_here && decide_hit && count_one && armed_nonzero_eff[c];
+    assign commit_decided = hit_here && count_one_here && armed_nonzero_eff[c];
     assign armed_eff = (arm_here[c] && arm_normal) ? arm_count : armed_q[c];
 
     always_ff @(posedge clk) begin
@@ -358,11 +382,11 @@ module rru_rewind
         if (arm_here[c] && arm_opening) begin
           open_q[c] <= 1'b1;
           epoch_q[c] <= arm_epoch;
-        end else if (decide_here && decide_miss) begin
+        end else if (miss_here) begin
           epoch_q[c] <= epoch_q[c] + 4'd1;
         end
 
-        if (decide_here && alloc) begin
+        if (miss_here && free_valid) begin
           waiting_q[c] <= 1'b1;
         end else if (retire_here) begin
           waiting_q[c] <= 1'b0;
@@ -371,9 +395,9 @@ module rru_rewind
         if (restore_here) begin
           remaining_q[c] <= restore_count;
           armed_q[c] <= 16'd0;
-        end else if (decide_here && decide_hit) begin
-          remaining_q[c] <= count_one ? armed_eff : remaining_less_one;
-          armed_q[c] <= count_one ? 16'd0 : armed_eff;
+        end else if (hit_here) begin
+          remaining_q[c] <= count_one_here ? armed_eff : remaining_less_one;
+          armed_q[c] <= count_one_here ? 16'd0 : armed_eff;
         end else if (arm_here[c]) begin
           if (arm_normal) begin
             armed_q[c] <= arm_count;
@@ -386,7 +410,7 @@ module rru_rewind
         // rewind of a miss that comes first
         if (commit_decided) begin
           commit_pending_q[c] <= 1'b1;
-        end else if (departure_here || (decide_here && decide_miss)) begin
+        end else if (departure_here || miss_here) begin
           commit_pending_q[c] <= 1'b0;
         end
 

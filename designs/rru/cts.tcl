@@ -7,6 +7,7 @@ set cts_sink_cluster_diameter 25
 # With 64 registers a gate, the enables of the split gates were the worst
 # paths at global route, since each enable spreads over all its copies.
 set clock_gate_max_sinks 128
+set clock_max_wire_length 40
 
 set setup_margin_ps $setup_guard_band(cts)
 set hold_margin_ps 10

@@ -1,16 +1,3 @@
-# scan enable from global route on
-# Each sign-off mode holds scan_en by case analysis (0 in func, 1 in shift),
-# so no sign-off check times a path from the scan_en port, and the scan shift
-# simulation holds it at 1. The flow leaves it free so that the shift paths
-# between flops get hold repair; its hold check from the port to the SE pins
-# (input delay 0 against about 300 ps of clock insertion) then asks for the
-# whole insertion delay on the scan enable tree. Hold repair of runs cts-4
-# and grt-4 stopped on those pins (RSZ-0064, -36.3 ps at the SE pin of
-# u_control.u_ckpt.discard_queue[251]) after 532 buffers. The timing of
-# scan_en's own transitions between shift and capture belongs to the test
-# protocol and is not timed by this flow or by sign-off.
-set_false_path -hold -from [get_ports scan_en]
-
 set route_bottom_layer M2
 set route_top_layer M7
 set clock_bottom_layer M4

@@ -98,6 +98,12 @@ foreach {iterm root} $macro_clocks {
   puts [format "cts: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
 }
 
+# long leaf nets
+# After the tree of route-1, 189 leaf nets of gated branches reached sinks
+# more than 30 um from their driver (up to 111 um), and sign-off read clock
+# slews up to 267 ps against 60 ps on 128 register clock pins.
+repair_clock_nets -max_wire_length $clock_max_wire_length
+
 source [file join [file dirname [info script]] scan_order.tcl]
 reorder_scan_chains [file join $report_dir scan_chains.txt] [file join $report_dir 4_cts.scan_chains.txt]
 
