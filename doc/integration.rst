@@ -183,8 +183,8 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are M9 straps, which are block pins along their whole
-length. Each net has a strap every 20 um, the two nets alternating every 10 um,
-and one strap of each net lies over every macro. The level above connects to
+length. Each net has a strap every 7.2 um, the two nets alternating every
+3.6 um, and a whole strap of each net lies over every macro. The level above connects to
 them from above M9.
 
 The static drop allowed on each rail is 3% of 0.63 V, 18.9 mV. The block's grid

@@ -530,8 +530,9 @@ Power grid
 
 VDD and VSS run as M1 and M2 rails along the cell rows, with straps on M8 and M9
 only. Stacked vias from M2 to M9 join the rails at each crossing with an M9
-strap of the same net. M8 straps at the same pitch join the M9 straps. The M9
-straps are the block's supply pins along their whole length.
+strap of the same net. Narrow M8 straps every 13.5 um, centred between two
+rails, join the M9 straps. The M9 straps are the block's supply pins along
+their whole length.
 
 Budget
 ~~~~~~
@@ -604,16 +605,21 @@ then::
      - 6.24
      - 9.31
 
-The share allows a pitch of up to 47 um. The M9 straps of each net are placed at
-20 um, with VDD and VSS alternating every 10 um, which keeps the drop to 2.4 mV
-and within the share even if the logic takes twice the estimated power.
+The share allows a pitch of up to 47 um on this estimate. The first routed
+block (run route-1) drew 78.6 mW, 2.6 times the estimate, and with straps every
+4.8 um for each net its worst drop was 0.80% on VDD and 0.89% on VSS, at clock
+leaf buffers beside the macros, where rails end at a macro and are fed from one
+side only. Its stacks, one at every rail under every strap, caused most of the
+M6 routing violations. The M9 straps of each net are therefore placed every
+7.2 um, with VDD and VSS alternating every 3.6 um, which removes a third of the
+stacks. Rail drop grows with the square of the pitch and stack drop with the
+pitch, so the worst drop is expected below 2.1% (2.25 times route-1's).
 
-The macros' supply pins are horizontal M4 stripes across their full width, and a
-20 um pitch does not always cross the 8.93 um and 16.72 um macros. One M9 strap
-of each net is therefore placed over every macro, found by query, with stacks
-from M4 to M9 (46.3 ohm) at each stripe it crosses. The worst case is
-fakeram7_128x64, whose 29 stripes a net give 46.3 / 29 = 1.6 ohm, and 2.4 mA x
-1.6 ohm = 3.8 mV.
+The macros' supply pins are horizontal M4 stripes across their full width. At a
+7.2 um pitch every macro, the narrowest 8.93 um wide, lies under a whole strap
+of each net, which joins each stripe it crosses by a stack from M4 to M9
+(46.3 ohm). The worst case is fakeram7_128x64, whose 29 stripes a net give
+46.3 / 29 = 1.6 ohm, and 2.4 mA x 1.6 ohm = 3.8 mV.
 
 Timing budgets
 --------------

@@ -84,6 +84,9 @@ check-cases:
 	! tclsh tests/correlation.tcl tests/cases/correlation_misses > $(CASE_LOG)/correlation_misses.log
 	grep -q '^endpoints beyond 50.0 ps  *3 .*FAIL$$' $(CASE_LOG)/correlation_misses.log
 	grep -q '^M4 wire capacitance.*FAIL$$' $(CASE_LOG)/correlation_misses.log
+	! tclsh tests/check_setup_filter.tcl tests/cases/check_setup_unconstrained/check_setup.rpt > $(CASE_LOG)/check_setup_unconstrained.log
+	grep -q '^u_control.u_rewind.remaining_q\[7\]\$$_SDFFE_PN0P_/D$$' $(CASE_LOG)/check_setup_unconstrained.log
+	! grep -q '/SE$$' $(CASE_LOG)/check_setup_unconstrained.log
 	@echo "check cases: every check failed on its bad input"
 
 # The whole sign-off: the flow to GDS, the sign-off command, then the

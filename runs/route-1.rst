@@ -183,60 +183,106 @@ clock gate.
 Sign-off (route-1)
 ------------------
 
-``make signoff`` was run on the routed database of commit 910f650 with eight
-jobs. Its sign-off run was stopped after 47 minutes, before the timing audits
-of func and shift at SS had ended. Those ran single-threaded for 27 minutes
-and had passed 972 and 1,164 of their 2,994 ports. Every other check had
-ended by then:
+The first ``make signoff`` on the routed database of commit 910f650 was
+stopped after 47 minutes, while the timing audits of func and shift at SS
+(single-threaded, 2,994 ports each) had passed a third of their ports. Its
+checks that failed only on their own pending rows were cleared from
+signoff/pending.
+
+The whole run was then repeated on the same database with
+``signoff run signoff/rru.toml -j 8`` and ended after 5,099 s (85 minutes),
+with the verdict SIGNOFF FAIL:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 34 s
-   FAIL  structure    7 of 8 items passed, 45 s
-   PASS  bench        17 of 17 items passed, 53 s
-   FAIL  antenna      0 of 1 items passed, 90 s
-   FAIL  placement    4 of 5 items passed, 129 s
-   FAIL  equiv        6 of 7 items passed, 175 s
-   PASS  coverage     3 of 3 items passed, 193 s
-   FAIL  crossings    6 of 7 items passed, 199 s
-   FAIL  gatesim      24 of 25 items passed, 593 s
-   FAIL  grid         7 of 8 items passed, 604 s
-   FAIL  power        5 of 6 items passed, 731 s
-   OPEN  lvs          6 of 7 items passed, 822 s
-   OPEN  drc          3 of 33 items passed, 1009 s
-   PASS  mutants      2 of 2 items passed, 1041 s
-   FAIL  parasitics   3 of 4 items passed, 1128 s
-   OPEN  electrical   1 of 13 items passed, 1128 s
-   OPEN  slack        29 of 36 items passed, 1132 s
-   FAIL  corners      11 of 12 items passed, 1132 s
-   FAIL  rtl          7 of 8 items passed, 1252 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  bench        17 of 17 items passed, 64 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    6 of 6 items passed, 175 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  placement    4 of 4 items passed, 216 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  grid         7 of 7 items passed, 271 s
+   OPEN  lvs          6 of 7 items passed, 537 s
+   PASS  gatesim      24 of 24 items passed, 588 s
+   OPEN  drc          3 of 33 items passed, 1079 s
+   PASS  mutants      2 of 2 items passed, 1132 s
+   PASS  power        5 of 5 items passed, 1176 s
+   PASS  parasitics   3 of 3 items passed, 1264 s
+   OPEN  electrical   1 of 13 items passed, 1265 s
+   OPEN  slack        29 of 36 items passed, 1269 s
+   PASS  corners      11 of 11 items passed, 1269 s
+   PASS  macros       19 of 19 items passed, 1269 s
+   PASS  rtl          7 of 7 items passed, 1359 s
+   FAIL  exceptions   3 of 4 items passed, 3398 s
+   FAIL  constrained  19 of 20 items passed, 3398 s
+   OPEN  clocks       18 of 22 items passed, 3399 s
+   FAIL  sdc          22 of 23 items passed, 3401 s
+   FAIL  ir           2 of 3 items passed, 3827 s
+   OPEN  routing      4 of 55 items passed, 5085 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: bench_write_gbytes_per_s=54.4 bench_miss_to_rewind_cycles=5 synth_cells=95477
+     die_area_um2=45643 core_area_um2=44706 cell_area_um2=18240 wire_length_um=1.2874e+06
+     power_mw=78.576 period_ns=1.1765 setup_slack_ns=-0.28612 hold_slack_ns=-0.023322
+     timed_endpoints=1.0558e+05 exceptions=14 excepted_endpoints=220 max_delays_ns=1.1765
+   SIGNOFF FAIL rru (not signed off): 18 passed; failed: ir, sdc, constrained, exceptions;
+     open: routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen,
+     antenna, rebuilt, levels, faults
 
-.. code-block:: text
+Exceptions, constrained, sdc and ir failed only on their own pending rows
+("nothing fails under the pending row"), so those checks pass and their rows
+were removed. The drop is 0.80% on VDD and 0.89% on VSS (5.62 and 6.26 mV) at
+78.6 mW, against the 3% limit, fed over the 162 M9 pin shapes of each net.
 
-   OPEN  lvs      fail shorts: 2514 shorts: ck_value[8] to rw_cmd[3], VDD to VSS to _000005_ to _000007_, ...
-   OPEN  drc      fail rule/M4.AUX.3: 1219 of 'M4 may not bend'
-                  fail rule/M4.S.1: 1333 of 'Min. vertical spacing between M4 : 24nm'
-                  fail rule/M5.AUX.3: 1363 of 'M5 may not bend'
-   OPEN  electrical  fail slew/func/SS: 489 pins over; worst _153939_/A 0.5874 ns (at most 0.32)
-                  fail capacitance/func/SS: 1 pins over; worst hold33089/Y 24.29 fF (at most 23.04)
-   OPEN  slack    fail setup/func/SS: -0.28612 ns (at least 0), u_gate.res_entry_channel[0]$_DFF_P_/QN to
-                    u_control.u_rewind.remaining_q[365]$_SDFFE_PN0P_/D; 3967 of 51240 endpoints miss
-                  fail hold/func/FF: -0.018934 ns (at least 0), scan_in[7] to
-                    u_control.u_tokens.g_queue[6].entry_value[14]$_DFF_P_/SI; 21 of 51186 endpoints miss
+The open checks and their causes:
 
-Each FAIL above failed only on its own row of signoff/pending, with the note
-"nothing fails under the pending row", so those checks passed and their rows
-were removed. Routing, ir, clocks, sdc, constrained, exceptions, levels,
-goals, faults and record did not end. The VDD drop analysis had ended, with 0.80% (5.62 mV) at
-78.6 mW fed over the M9 block pins.
+.. list-table::
+   :header-rows: 1
 
-Sign-off's setup slack equals the flow's own extracted figure (-286.1 ps).
-The lvs shorts and the drc markers come from the routing violations that the
-first iteration left.
+   * - Check
+     - Measured
+     - Cause
+   * - routing
+     - 87,052 violations in 51 failing rule groups (M2 27,434, M4 17,936,
+       M6 14,599, M5 13,773, M3 9,220), 17,670 of them against VDD or VSS
+     - one iteration of detailed routing
+   * - drc
+     - 30 of 33 rules, in the 98 windows that the deck read
+     - as routing
+   * - lvs
+     - 2,514 shorts, among them VDD to VSS
+     - as routing
+   * - slack
+     - setup -286.1 ps at SS (3,967 of 51,240 endpoints), hold -18.9 ps at FF
+       and -23.3 ps at SS from scan_in[7]
+     - the res_entry_channel decision paths; the scan input's hold
+   * - electrical
+     - slew over 320 ps on 489 pins at SS, worst 587 ps; one hold buffer at
+       24.3 fF
+     - loads repaired on underestimated wire capacitance
+   * - clocks
+     - port skew 77.1 ps at SS against 58.8 ps (208 of 1,845 port
+       registers); clock slew up to 266.8 ps at TT against 60 ps on 128 of
+       24,966 register clock pins
+     - leaf nets of gated branches up to 111 um long
+   * - record
+     - runs/signoff.csv has no row
+     - figures are recorded (``--record``) once a run is worth keeping
+
+The clock slew comes from leaf nets whose sinks lie far from their buffer.
+After the tree, 189 of 3,306 clock nets reached a sink more than 30 um from
+their driver, up to 111 um. The worst pin hangs on
+clknet_2_3_0_u_control.u_ckpt.g_staging[2].field_clk, a BUFx16f at
+(58, 165) driving ten registers between (98, 141) and (115, 155) over 37.4 fF
+of wire.
 
 The project's own checks ran on the same database beside the sign-off run,
 through the same make targets that ``make signoff`` calls after it:
