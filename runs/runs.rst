@@ -198,7 +198,7 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - route-1.rst
    * - route-1
      - 910f650
-     - first iteration of detailed route, final stage, GDS, sign-off run stopped before its timing audits ended
+     - first iteration of detailed route, final stage, GDS, whole sign-off run (SIGNOFF FAIL, 85 min)
      - -286.1 (extracted)
      - -479,200
      - -18.0 (extracted)
@@ -207,3 +207,69 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 18,240
      - 111,484
      - route-1.rst
+   * - place-4
+     - 34182bb
+     - detailed placement with repair, synth-4 netlist, fitted RC, grid at 7.2 um
+     - +41.7
+     - 0
+     - -12.6 (ideal clocks)
+     - 0 (estimate)
+     - not run
+     - not read (design area 23,851 with macros and taps)
+     - 99,490
+     - route-2.rst
+   * - cts-5
+     - 34182bb
+     - clock trees as cts-4, repair stalled on a clock gate's SE pin
+     - -100.7
+     - -6,822
+     - +7.0
+     - n/a
+     - not run
+     - 18,126
+     - 110,388
+     - route-2.rst
+   * - grt-6
+     - 34182bb
+     - global route of cts-5, repaired and routed again
+     - -183.3
+     - -445,122
+     - -65.6
+     - 0
+     - not run
+     - 18,360
+     - 112,015
+     - route-2.rst
+   * - synth-5
+     - 95dd902
+     - synthesis, rewind decision from per-channel flags
+     - +243.1
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 13,977
+     - 95,807
+     - route-2.rst
+   * - place-5
+     - 95dd902
+     - detailed placement with repair, no flow timing from scan_en
+     - +75.9
+     - 0
+     - -12.7 (ideal clocks)
+     - 0 (estimate)
+     - not run
+     - not read (design area 23,897 with macros and taps)
+     - 100,571
+     - route-2.rst
+   * - cts-6
+     - 95dd902
+     - clock trees with leaf nets cut at 40 um
+     - +7.7
+     - 0
+     - +4.7
+     - n/a
+     - not run
+     - 18,199
+     - 111,687
+     - route-2.rst

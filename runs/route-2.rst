@@ -1,0 +1,133 @@
+place-4 to route-2: the second routed pass
+==========================================
+
+The second pass starts again from synthesis, because the fitted layer RC of
+route-1 changes every stage's estimates. It was run twice side by side from
+commit 34182bb, which also changes the grid and the margins of global-route
+repair. Run place-4 (to cts-5 and grt-6) kept the frozen RTL. Run synth-5 (to
+place-5, cts-6, grt-7 and route-2) added the changes of commit 95dd902 to the
+RTL, the flow SDC and the tree, which are described below. Both used four
+threads to the tree and eight in global route.
+
+Grid and repair margins (commit 34182bb)
+----------------------------------------
+
+The M9 straps of each net moved from 4.8 um to 7.2 um (columns of stacks 3.6
+um apart in place of 2.4), which removes a third of the stacks through M3 to
+M7. Global route's repair_design now works with 20% slew and load margins,
+because sign-off read slews up to 587 ps against 320 ps on route-1.
+
+Frozen RTL with the fitted RC (place-4, cts-5, grt-6)
+-----------------------------------------------------
+
+Placement met +41.7 ps, and its worst endpoints were all SE pins of scan
+flops, timed from the scan_en port. The paths from u_gate.res_entry_channel
+read +61.7 ps. The tree stage spent 480 of its 600 repair iterations on one
+clock gate's SE pin, at -64.3 ps throughout:
+
+.. code-block:: text
+
+   533+ | 0 | 200 | 53 | 0 | 10 | +0.0% | -64.263 | -230600.9 | -15279.2 | 3863 | u_gate.g_entry\[10\].u_fill_gate.icg_split1/SE
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Cells
+   * - cts-5, before repair
+     - -572.9
+     - -129,080
+     - -122.8
+     -
+   * - cts-5
+     - -100.7
+     - -6,822
+     - +7.0
+     - 110,388
+   * - grt-6, before repair
+     - -255.3
+     - -449,498
+     - -101.9
+     -
+   * - grt-6
+     - -183.3
+     - -445,122
+     - -65.6
+     - 112,015
+
+Global route did not overflow. Repair reached -104.1 ps on its own estimates,
+again with an SE pin worst, and hold +10.0 ps with 643 buffers, but the
+second route that follows them lost both (-183.3 ps and -65.6 ps at FF). This
+run went no further.
+
+RTL, SDC and tree changes (commit 95dd902)
+------------------------------------------
+
+The worst paths of route-1 ran from u_gate.res_entry_channel through the
+48-way select of the head's channel count (16 bits), its compare with zero,
+the hit and miss decision and a fanout to every channel's count, 24 cells in
+all. rru_rewind now decides hits and misses from each channel's own flags
+(count zero, count one, open) and the selected epoch compare, so the selected
+count only feeds the decremented value. The flags of 0 and 1 share one compare
+of the upper 15 bits. tests/rewind_equiv/run.sh proves the new module
+equivalent to the frozen one with Yosys (registers matched by name, an
+unknown in the frozen module free), in 252 s; its control, without the open
+flag, is not proven within 600 s and fails. The testbench (17 of 17),
+coverage and mutants pass on the new RTL. The mutant draw changed numbers
+only: its survivors 24, 95, 98 and 109 are the same four edits as 25, 94, 97
+and 107 before, whose proofs stand in tests/mutants/.
+
+Synthesis gives 95,807 cells and 13,976.8 um2 (synth-5), 330 cells more and
+9.0 um2 more than synth-4. A first version that compared each channel's count
+with one separately gave 95,969 cells.
+
+The flow SDC now sets no timing from the scan_en port. Neither sign-off mode
+times it, and in every stage its paths took the repair budget (see cts-5).
+check_setup then reports the SE pins as unconstrained, and the flow's check
+drops them and nothing else (tests/check_setup_filter.tcl, with a planted D
+pin in `make check-cases`).
+
+After the tree, repair_clock_nets cuts leaf nets longer than 40 um, because
+route-1's sign-off read clock slews up to 266.8 ps on 128 register clock
+pins. It added 147 buffers on 111 nets, and the farthest sink of any clock net
+moved from 111 um to 52.6 um from its driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Cells
+   * - synth-5 (ideal clocks, no wires)
+     - +243.1
+     - 0
+     - not run
+     - 95,807
+   * - place-5
+     - +75.9
+     - 0
+     - -12.7 (ideal clocks)
+     - 100,571
+   * - cts-6, before repair
+     - -583.6
+     - -212,238
+     - -95.1
+     -
+   * - cts-6
+     - +7.7
+     - 0
+     - +4.7
+     - 111,687
+
+Placement met its 75 ps guard band for the first time. Its worst path now
+runs from u_control.u_ckpt.arm_channel to the channel counts (27 cells). The
+tree repair ended at +1.3 ps, having resized 1,363 cells and inserted 84
+buffers, and hold repair added 6,076 buffers, after which setup read +7.7 ps with no failing endpoint, against
+-79.7 ps for cts-4 and -100.7 ps for cts-5. Setup skew reads 306.4 ps on
+core_clk, between a register at 689.7 ps and a clock gate's clock pin at
+395.0 ps.
