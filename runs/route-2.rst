@@ -131,3 +131,53 @@ buffers, and hold repair added 6,076 buffers, after which setup read +7.7 ps wit
 -79.7 ps for cts-4 and -100.7 ps for cts-5. Setup skew reads 306.4 ps on
 core_clk, between a register at 689.7 ps and a clock gate's clock pin at
 395.0 ps.
+
+Global route (grt-7)
+--------------------
+
+Global route of cts-6 took 32 minutes on eight threads and did not overflow.
+The usage of M6 fell from 31.6% in grt-5 to 28.7%, with 1.2% more M6
+resource once the stacks were thinned.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              705563        364069           51.60%             0 /  0 /  0
+   M3             1249751        611794           48.95%             0 /  0 /  0
+   M4             1024888        466835           45.55%             0 /  0 /  0
+   M5             1246356        399638           32.06%             0 /  0 /  0
+   M6              945220        271300           28.70%             0 /  0 /  0
+   M7              945411         98715           10.44%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - grt-7
+     - Setup SS (ps)
+     - TNS (ps)
+     - Failing
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - before repair
+     - -80.9
+     - -21,118
+     - 1,269
+     - -94.6
+     - -99.3
+   * - after repair and a second route
+     - -46.7
+     - -4,490
+     - 554
+     - +23.0
+     - -21.5
+
+Against grt-5 (-200.6 ps, 3,662 endpoints) the worst slack improved by
+154 ps. Repair reached -27.8 ps on the first route's estimates, with
+u_control.u_tokens.free_token worst, and hold +10.0 ps with 207 buffers.
+fab_clk has +186.4 ps. The block has 112,881 cells, 18,411.3 um2 of
+cells and 57.7% utilization.
+
+.. image:: images/grt-7_congestion.png
+
+The congestion is hottest under the two checkpoint macros in the north-west,
+as in grt-3 and grt-5.

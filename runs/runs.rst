@@ -273,3 +273,14 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 18,199
      - 111,687
      - route-2.rst
+   * - grt-7
+     - 95dd902
+     - global route of cts-6, repaired and routed again
+     - -46.7
+     - -4,490
+     - -21.5
+     - 0
+     - not run
+     - 18,411
+     - 112,881
+     - route-2.rst

@@ -16,7 +16,7 @@ foreach clock {core_clk fab_clk reg_clk} {
 # so no sign-off check times a path that starts at the port, and the scan
 # shift simulation holds it at 1. Timed here, they took the repair budget of
 # every stage: placement's worst paths ended at SE pins, tree repair of run
-# cts-5 spent 480 of its 600 moves on one clock gate's SE pin at -64.3 ps, and
+# cts-5 spent 480 of its 600 iterations on one clock gate's SE pin at -64.3 ps, and
 # hold repair of cts-4 and grt-4 stalled on SE pins after 532 buffers
 # (RSZ-0064). The timing of scan_en's own transitions between shift and
 # capture belongs to the test protocol, so the port is left to slew repair.
