@@ -181,3 +181,97 @@ cells and 57.7% utilization.
 
 The congestion is hottest under the two checkpoint macros in the north-west,
 as in grt-3 and grt-5.
+
+Detailed route, final stage and GDS (route-2)
+---------------------------------------------
+
+Detailed routing again ran its first iteration only, on twelve threads, in
+47 minutes (52 minutes for the stage with pin access) and 43.8 GB at its
+peak. It left 107,907 violations, against 110,761 in route-1. M6, where the
+stacks' landings had caused most violations, fell by a third, while M5 rose:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1359      0   2064      0    290      0     47      0
+   EOL                  0   2424      0    699      0    734      0    195      0     69      0      9
+   Metal Spacing      157   2461      0   2605      0   6260      0   5319      0   7807      0     34
+   Recheck             41   9927      0   6752      0   2277      0    624      0    235      0     39
+   Rect Only            0   4225      0   1564      0   4607      0   7769      0    310      0      3
+   Short                0   5854    296   2052     68   2200    181   2211     25    812     11     17
+   eolKeepOut           0  13227      0   2951      0   4622      0   1868      0    494      0     83
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - route-1
+     - route-2
+   * - M2
+     - 38,352
+     - 38,119
+   * - M3
+     - 17,931
+     - 16,625
+   * - M4
+     - 20,953
+     - 20,714
+   * - M5
+     - 13,176
+     - 17,992
+   * - M6
+     - 14,852
+     - 9,732
+   * - all
+     - 110,761
+     - 107,907
+
+M2, crowded by pin access, still holds a third of the violations, and one
+iteration cannot clear them. The final stage took 5 minutes and the GDS 24
+seconds. Extracted timing, with the SPEF read for each corner:
+
+.. code-block:: text
+
+   corner   clock         setup WNS      setup TNS    failing     hold WNS
+   slow     core_clk         -110.5       -35082.8       1488         14.1
+   slow     fab_clk           190.0            0.0          0         13.1
+   slow     reg_clk          5732.0            0.0          0         16.0
+   fast     core_clk          242.6            0.0          0        -26.0
+   fast     fab_clk           361.0            0.0          0         -0.1
+   fast     reg_clk          5854.3            0.0          0          4.3
+
+Setup on core_clk is 175.6 ps better than route-1's (-286.1 ps), and its
+total negative slack fell from -479,200 ps to -35,083 ps. Hold at FF is
+8 ps worse (-26.0 ps).
+
+.. image:: images/route-2.png
+
+The project's own checks on the final database of route-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - final checks
+     - pass: SLVT 8.4% of logic cells, rows 51.3% used, placement legal
+   * - floorplan check
+     - pass
+   * - four-state reset run (synth-5 netlist)
+     - pass
+   * - stage gates
+     - 3 failed: core_clk after the tree +7.7 ps against 60 ps, at global
+       route -46.7 ps against 50 ps, extracted -110.5 ps against 0 ps;
+       placement and every fab_clk and reg_clk gate pass
+   * - correlation
+     - 2 failed: global route reads 52.6 ps above extraction on average
+       (deviation 13.1 ps), largest 88.1 ps, 321 of the 500 worst endpoints
+       beyond 50 ps; capacitance within 10% on every layer (M2 -1.9% to M7
+       +5.7%)
+
+The fitted RC brought every layer's capacitance within 4% to 6% of
+OpenRCX, against -11.8% on M3 and -25.2% on M7 with the platform's values.
+The slack difference that remains comes from the detailed route's detours,
+which global route cannot see. The endpoints furthest apart are the
+checkpoint write data (u_control.u_ckpt.w_wdata), at about +30 ps in global
+route and -55 ps extracted.
