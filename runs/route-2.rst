@@ -211,17 +211,20 @@ stacks' landings had caused most violations, fell by a third, while M5 rose:
      - 38,352
      - 38,119
    * - M3
-     - 17,931
+     - 16,950
      - 16,625
    * - M4
      - 20,953
      - 20,714
    * - M5
-     - 13,176
+     - 15,176
      - 17,992
    * - M6
      - 14,852
      - 9,732
+   * - M1, M7 and vias
+     - 4,478
+     - 4,725
    * - all
      - 110,761
      - 107,907
