@@ -278,3 +278,80 @@ The slack difference that remains comes from the detailed route's detours,
 which global route cannot see. The endpoints furthest apart are the
 checkpoint write data (u_control.u_ckpt.w_wdata), at about +30 ps in global
 route and -55 ps extracted.
+
+Sign-off (route-2)
+------------------
+
+``signoff run signoff/rru.toml -j 12`` was started on the final database of
+route-2 (commit 95dd902, with the pending list of route-1's whole run). Every
+check but ir and routing had ended after 67 minutes:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 52 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        17 of 17 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  placement    4 of 4 items passed, 146 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  crossings    6 of 6 items passed, 208 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  grid         7 of 7 items passed, 247 s
+   PASS  mutants      2 of 2 items passed, 326 s
+   PASS  gatesim      24 of 24 items passed, 522 s
+   OPEN  lvs          6 of 7 items passed, 770 s
+   OPEN  drc          3 of 32 items passed, 773 s
+   FAIL  rtl          5 of 6 items passed, 987 s
+   PASS  power        5 of 5 items passed, 1111 s
+   PASS  parasitics   3 of 3 items passed, 1223 s
+   OPEN  electrical   1 of 13 items passed, 1223 s
+   PASS  macros       19 of 19 items passed, 1228 s
+   OPEN  slack        33 of 36 items passed, 1229 s
+   PASS  corners      11 of 11 items passed, 1229 s
+   PASS  exceptions   3 of 3 items passed, 3999 s
+   OPEN  clocks       20 of 22 items passed, 4007 s
+   PASS  constrained  19 of 19 items passed, 4007 s
+   PASS  sdc          22 of 22 items passed, 4011 s
+
+ir and routing had not ended when this record was written. The drop
+analyses of ir had finished, with 0.92% on VDD and 1.67% on VSS at 78.9 mW
+(route-1, with straps every 4.8 um: 0.80% and 0.89%), both within the 3%
+limit. Routing's tile checks had begun.
+
+Against route-1, exceptions, constrained and sdc now pass outright, and the
+clocks check passes its port skew items (route-1: 77.1 ps against 58.8 ps on
+208 port registers). Clock slew exceeds 60 ps on 22 register clock pins
+(route-1: 128), but the worst reads 362.8 ps at
+u_control.u_ckpt.g_staging[4].field_value[16] (route-1: 266.8 ps), so cutting
+leaf nets at 40 um did not reach every long leaf. Setup misses by 110.5 ps at
+SS in func only (1,488 endpoints), hold by 26.0 ps at FF between scan flops
+(55 endpoints), and hold at SS and TT passes. Slew exceeds 320 ps on 293 pins
+at SS (route-1: 489).
+
+The comparison with the RTL, which passed on route-1, fails on this netlist:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 987 s
+        fail registers: 506 of 25014 registers' next states differ from the RTL:
+          u_control.u_ckpt.slot_valid[0], u_control.u_ckpt.slot_valid[1],
+          u_control.u_rewind.abort_closed[0], ... and 501 more
+        note: 9 registers of the RTL have no partner: u_control.u_ckpt.rewind_channel1[4],
+          ... and 4 more
+
+Its list of points holds 438 differing, 68 unmatched and 4 undecided
+registers, and the 9 RTL registers without a partner are
+u_control.u_ckpt.rewind_stage1, rewind_stage2, rewind_channel1[5:0] and
+u_control.miss_event. Each is a copy of a register of the rewind pipeline
+(miss_valid and miss_channel) with the same input, and neither the synth-4
+nor the synth-5 netlist holds them, since synthesis merges equal registers.
+The differing registers lie in the command, grant and slot logic that these
+copies feed, though the cones were not traced one by one. Why the comparison matched them on
+route-1 and not here was not found in this pass. Gate-level simulation passes
+24 of 24 on the same netlist, and the bench passes on the RTL. The next RTL
+change should remove the copies, so that RTL and netlist hold the same
+registers.

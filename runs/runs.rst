@@ -284,3 +284,14 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 18,411
      - 112,881
      - route-2.rst
+   * - route-2
+     - 95dd902
+     - first iteration of detailed route, final stage, GDS, sign-off run stopped before ir and routing ended
+     - -110.5 (extracted and sign-off)
+     - -35,083
+     - -26.0 (extracted and sign-off)
+     - 0
+     - 107,907 router violations; lvs 2,406 shorts; drc 29 rules
+     - 18,411
+     - 112,881
+     - route-2.rst

@@ -11,13 +11,20 @@ block is one flat level, `rru`, on ASAP7: 850 MHz, 48 channels, about 95,000
 cells and ten SRAMs, built with OpenROAD-flow-scripts for synthesis and the
 project's own Tcl stages after it.
 
-![routed block, run route-1](runs/images/route-1.png)
+![routed block, run route-2](runs/images/route-2.png)
 
-The block is **not signed off**. The frozen netlist has been placed in the
-frozen outline, taken through clock trees, global route without overflow and
-one iteration of detailed routing, and streamed to GDS (run route-1). A whole
-sign-off run on it was stopped before its timing audits ended. Setup misses by
-286.1 ps on core_clk, and the route still has 110,761 violations (see Status).
+The block is **not signed off**. The frozen netlist was placed in the frozen
+outline, taken through clock trees, global route without overflow and one
+iteration of detailed routing, and streamed to GDS (run route-1). The whole
+sign-off run on it ended with SIGNOFF FAIL after 85 minutes: 18 checks pass,
+and routing, drc, lvs, slack, electrical, clocks and record are open (see
+Status). A second pass with a change to the rewind decision, a lighter grid and no
+flow timing from scan_en (run route-2) reaches +7.7 ps on core_clk after the
+clock tree and -110.5 ps once routed and extracted, against -79.7 ps and
+-286.1 ps for route-1. Its route still has 107,907 violations after one
+iteration of detailed routing. Its sign-off run passes exceptions,
+constrained, sdc and the port skew that route-1 missed, but the comparison with
+the RTL now fails (see Status).
 
 RTL freeze
 ----------
@@ -28,40 +35,51 @@ its scan flop's size) and 7,393.6 um2 of macros (run synth-3). At 52%
 utilization and 1.5 wide by 1 high this fixes the core at 259.524 x 172.260 um
 and the die at 261.684 x 174.420 um, which designs/rru/floorplan.tcl now sets.
 A later RTL change needs a reason from a report, a review or a failing test.
-One has been made: the comparison of the cts-3 netlist with the RTL failed
-because synthesis replaced registers that always load 1 by constants, so
-commit 88a2a74 drives those page-request flags and the token record's valid
-bit as constants, and synthesis now keeps the RTL's state encoding. Its
-netlist has 95,477 cells and 13,967.8 um2 of cells (51.9% in the fixed
-outline, run synth-4). The testbench has been extended since the freeze
-without touching rtl/.
+Two have been made:
+
+- The comparison of the cts-3 netlist with the RTL failed because synthesis
+  replaced registers that always load 1 by constants, so commit 88a2a74
+  drives those page-request flags and the token record's valid bit as
+  constants, and synthesis keeps the RTL's state encoding (95,477 cells,
+  13,967.8 um2, run synth-4).
+- Route-1's worst setup paths (-286.1 ps at sign-off) ran from the head
+  response's channel through the 16-bit select and compare of its count into
+  every channel's state. Commit 95dd902 decides hits and misses in
+  rru_rewind from each channel's own count flags. The new module is proved
+  equivalent to the frozen one (tests/rewind_equiv/run.sh), and the bench,
+  coverage and mutants pass on it. Its netlist has 95,807 cells and
+  13,976.8 um2 of cells, 9.0 um2 more than synth-4 (run synth-5).
+
+The testbench has been extended since the freeze without touching rtl/.
 
 Targets and results
 -------------------
 
-Flow figures come from the netlist of commit 88a2a74 (the frozen RTL with
-its state encoding kept) with the flow scripts of 88a2a74 to the clock tree
-(runs place-3, cts-4), of 06111d2 for global route (run grt-5) and of 910f650
-for detailed route, the final stage, the GDS and sign-off (run route-1).
-Figures of the frozen RTL's first netlist (runs place-2, cts-3, grt-3) are in
-runs/runs.rst. Bench figures are from the sign-off run of route-1. The fitted
-layer RC of commit 508ea61 has not yet been used by a run.
+Route-1 figures come from its whole sign-off run: the netlist of commit
+88a2a74 with the flow scripts of 88a2a74 to the clock tree (runs place-3,
+cts-4), of 06111d2 for global route (run grt-5) and of 910f650 for detailed
+route, the final stage and the GDS. Figures of the second pass come from
+commit 95dd902 (runs synth-5, place-5, cts-6, grt-7 and route-2) with the
+fitted layer RC, and from its sign-off run, which was stopped before ir and
+routing ended. Later commits change only documents, checks of the project and
+one comment of the flow SDC. Bench figures are the same in both sign-off
+runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, 5% OCV | placed: +55.8 ps; after the tree: -79.7 ps; global route: -200.6 ps; sign-off: -286.1 ps, 3,967 endpoints | place-3, cts-4, grt-5, route-1 |
-| Fabric clock | 1.0 GHz | placed: +94.5 ps; global route: -13.7 ps; extracted: -15.8 ps | place-3, grt-5, route-1 |
-| Register port clock | 100 MHz | extracted: +5,410.5 ps | route-1 |
-| Hold at FF | no negative slack | sign-off: -18.9 ps from scan_in[7], 21 endpoints (-23.3 ps at SS) | route-1 |
+| Core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, 5% OCV | route-1 sign-off: -286.1 ps, 3,967 endpoints. Second pass: placed +75.9 ps; after the tree +7.7 ps; global route -46.7 ps; extracted -110.5 ps, 1,488 endpoints; sign-off -110.5 ps, 1,488 endpoints | route-1; place-5, cts-6, grt-7, route-2 |
+| Fabric clock | 1.0 GHz | route-1 extracted: -15.8 ps. Second pass: placed +302.6 ps; global route +186.4 ps; extracted +190.0 ps | route-1; place-5, grt-7, route-2 |
+| Register port clock | 100 MHz | extracted: +5,732.0 ps | route-2 |
+| Hold at FF | no negative slack | route-1 sign-off: -18.9 ps from scan_in[7], 21 endpoints (-23.3 ps at SS). Second pass extracted: -26.0 ps; sign-off -26.0 ps between scan flops, 55 endpoints; SS and TT pass | route-1, route-2 |
 | Sustained write rate | at least 54.0 GB/s | 54.40 GB/s | bench, `+test=workload` |
 | Miss to REWIND | at most 8 core cycles | 5 cycles | bench, `+test=miss_burst` |
-| Outline | rectangle 1.5 wide by 1 high, 52% utilization | core 259.524 x 172.260 um (1.507), 52.0% | synth-3 |
-| Cells | about 48,000 planned, ceiling 96,000 | 95,811 at the freeze, 95,477 with the RTL's state encoding (48 channels) | synth-3, synth-4 |
-| SLVT share | at most 35% of instances | 9.1% of logic cells | route-1 |
+| Outline | rectangle 1.5 wide by 1 high, 52% utilization | core 259.524 x 172.260 um (1.507), 52.0% at the freeze; synth-5 adds 9.0 um2 of cells to synth-4 | synth-3, synth-5 |
+| Cells | about 48,000 planned, ceiling 96,000 | 95,811 at the freeze, 95,807 with the rewind change (48 channels) | synth-3, synth-5 |
+| SLVT share | at most 35% of instances | 8.4% of logic cells | route-2 |
 | Setup uncertainty and hold | 35/30 ps, 8 ps | in the SDC | |
-| Stage guard bands | met on the final run | placement +55.8 ps against 75 ps; tree -79.7 ps against 60 ps; global route -200.6 ps against 50 ps | place-3, cts-4, grt-5 |
-| IR drop | 3% per rail | VDD 0.80% at 78.6 mW (sign-off's analysis; VSS and the verdict did not end) | route-1 |
-| Correlation | 50 ps, 10% per layer | global route 73.6 ps above extraction on average, largest 101.8 ps; capacitance M3 -11.8%, M7 -25.2% | route-1 |
+| Stage guard bands | met on the final run | placement +75.9 ps against 75 ps (met); tree +7.7 ps against 60 ps; global route -46.7 ps against 50 ps | place-5, cts-6, grt-7 |
+| IR drop | 3% per rail | route-1: VDD 0.80%, VSS 0.89% at 78.6 mW with straps every 4.8 um; route-2 analyses (check not ended): VDD 0.92%, VSS 1.67% at 78.9 mW with straps every 7.2 um | route-1, route-2 |
+| Correlation | 50 ps, 10% per layer | global route 52.6 ps above extraction on average, largest 88.1 ps; capacitance within 10% on every layer (M7 +5.7% the largest) | route-2 |
 
 Status
 ------
@@ -71,59 +89,74 @@ Closed:
 - The interface manual, the plan and the design review table (doc/).
 - Two Murphi models of the rewind protocol and the commit pipeline (`make
   model`), with their findings in the interface manual.
-- Full RTL, frozen, the reference model and the twelve-run testbench, which
-  passes on the RTL. Coverage is 98.6% of lines and 97.7% of branches (in CI).
-  In the sign-off run of route-1, bench, coverage and mutants passed. The
-  mutant check caught 29 of 30 over all modules and 17 of 20 in control logic
-  (see weaknesses).
-- On the routed block of route-1, through the sign-off run: structure,
-  equivalence with the synthesized netlist, comparison with the RTL (31 of
-  77,619 points resting on random cycles), crossings, gate-level simulation,
-  placement, grid, antenna (the kit has no rules), power, parasitics and
-  corners pass.
+- Full RTL, frozen with the two changes above, the reference model and the
+  twelve-run testbench, which passes on the RTL. Coverage is 98.6% of lines
+  and 97.7% of branches (in CI). Bench, coverage and mutants pass through
+  `signoff` on the RTL of 95dd902. The mutant check caught 29 of 30 over all
+  modules and 17 of 20 in control logic (see weaknesses).
+- The whole sign-off run of route-1 ended (85 minutes, eight jobs, SIGNOFF
+  FAIL). Lock, design, size, structure, bench, crossings, equivalence with the
+  synthesized netlist, placement, coverage, grid, gate-level simulation,
+  mutants, power, parasitics, corners, macros, comparison with the RTL (31 of
+  77,619 points resting on random cycles) and goals pass. Exceptions,
+  constrained, sdc and ir (0.80% on VDD, 0.89% on VSS at 78.6 mW) pass but
+  for their pending rows, which were then removed. Antenna (the kit has no
+  rules), levels, faults, frozen and rebuilt do not apply.
+- On route-2, the same checks pass except the comparison with the RTL, and
+  exceptions, constrained and sdc pass with no pending row. Its sign-off run
+  was stopped before ir and routing ended.
 - Constraints by mode, the generated technology set-up, synthesis, a floorplan
   designed from the data flow, power grid, scan flop swap, placement, clock
   trees with split clock gates, global route without overflow, the final stage
   with fill, extraction read for each corner, and the GDS.
 - Scan stitching into 16 chains, reordered by clock leaf after the tree. The
-  project's scan shift simulation passes every chain of the final netlist of
-  route-1. It was seen to fail on a chain with one SI moved (run cts-1). The
-  four-state reset run passes on the synthesized netlist.
+  project's scan shift simulation passes every chain of the final netlists of
+  route-1 and route-2. It was seen to fail on a chain with one SI moved (run
+  cts-1). The four-state reset run passes on the synthesized netlists of
+  synth-4 and synth-5.
 - The project's own checks for the routed block: stage gates, final checks
-  (SLVT share 9.1%, utilization, placement), the correlation report and the
-  layer RC fit, each run on route-1. Each fails on its planted bad input
-  (`make check-cases`, in CI).
+  (SLVT share 8.4%, utilization, placement), the floorplan check and the
+  correlation report, each run on route-2, and the layer RC fit, run on
+  route-1. Each fails on its planted bad input (`make check-cases`, in CI),
+  as does the flow's filter of check_setup.
 - The layer RC fitted to OpenRCX on route-1 (flow/tech/layer_rc_fit.csv),
-  which the technology set-up now feeds to every stage.
+  which the technology set-up feeds to every stage from the second pass on.
 
-Open (each stands in signoff/pending with its figure):
+Open (each stands in signoff/pending with its figure from route-2, the
+latest pass):
 
-- Detailed routing stops after its first iteration, which took 45 minutes on
-  twelve threads and left 110,761 violations. The whole first iteration had
-  taken 94 minutes on eight, and the second was a tenth done after 20 more.
-  From the positions of the violations, the grid's stacked vias (a stack from
-  every rail to every M9 strap, in columns 2.4 um apart) cause 92% of those on
-  M6 and part of those on M3 and M4. So lvs reads 2,514 shorts and drc 30
-  broken rules. The grid needs fewer stacks within the 3% drop target.
-- Setup is -286.1 ps on core_clk at sign-off (3,967 endpoints) and -15.8 ps on
-  fab_clk. The worst paths decode the channel of the gate's head response
-  (u_gate.res_entry_channel) into every channel's rewind and checkpoint
-  state, 24 cells from a register behind a clock gate. Repair at global route
-  gained 130 ps on its own estimates and lost it in the second route (grt-3
-  and grt-5). The ECO stage on the routed database (`make eco`) is written and
-  has not run.
-- Hold misses by 18.9 ps at FF from scan_in[7] (21 endpoints), slew exceeds
-  320 ps on 489 pins at SS and one hold buffer drives 24.3 fF.
-- Correlation: global route reads 73.6 ps above extraction on average, and
-  the platform's capacitance is 11.8% low on M3 and 25.2% on M7. The fitted
-  RC answers the second part from the next pass on.
-- Every stage gate misses on core_clk (placement +55.8 ps against 75 ps, tree
-  -79.7 ps, global route -200.6 ps).
-- The whole sign-off run was stopped after 47 minutes, before its timing
-  audits at SS ended (27 minutes each, single-threaded, for a third of the
-  2,994 ports), so routing, ir, clocks, sdc, constrained, exceptions, levels,
-  goals, faults and record have no verdict on route-1. `make signoff` has not
-  run to its end, and its wall time is not known.
+- Routing: detailed routing stops after its first iteration (47 minutes on
+  twelve threads, 107,907 router violations, against 110,761 for route-1).
+  The deck finds 29 broken rules and the trace of the GDS 2,406 shorts. The
+  thinner grid took a third of the violations off M6, and M2, crowded by pin
+  access, holds a third of those left.
+- Slack: setup -110.5 ps on core_clk at SS (1,488 endpoints, from
+  u_gate.res_entry_channel to the channel state) and hold -26.0 ps at FF
+  between scan flops (55 endpoints). Shift-mode setup and every hold at SS
+  and TT pass.
+- Electrical: slew over 320 ps on 293 pins at SS (worst 517 ps) and one pin
+  at 23.9 fF against 23.04 fF.
+- RTL comparison: it fails on the netlist of the rewind change (438
+  registers differ), behind 9 RTL registers that synthesis merges with equal
+  ones of the rewind pipeline (rewind_stage1, rewind_stage2, rewind_channel1
+  and miss_event). It passed on route-1's netlist of the frozen RTL. The
+  bench passes on the RTL and gate-level simulation on the netlist.
+- Clocks: clock slew exceeds 60 ps on 22 register clock pins (worst 362.8 ps
+  at TT, route-1: 128 pins), from leaf nets that cutting at 40 um did not
+  reach. Port skew now passes.
+- Record: runs/signoff.csv is written with `--record` from the run that is to
+  be signed off.
+- Stage gates and correlation (own checks): core_clk misses its gates after
+  the tree (+7.7 ps against 60 ps), at global route (-46.7 ps against 50 ps)
+  and extracted; global route reads 52.6 ps above extraction on average
+  (largest 88.1 ps).
+- The sign-off run of route-2 was stopped before ir and routing ended. Its
+  drop analyses had finished within the limit (VDD 0.92%, VSS 1.67%), and
+  ir passed on route-1.
+- `make signoff` has not run from a clean checkout to its end in one call.
+  Its parts were run stage by stage: the flow of the second pass took 2 hours
+  49 minutes (10,121 s) to GDS on four to twelve threads, and the sign-off
+  run of route-1 85 minutes on eight jobs.
 
 Known weaknesses, not yet answered:
 
@@ -135,26 +168,32 @@ Known weaknesses, not yet answered:
   it.
 - Four mutants survive the bench, and none can be caught by it
   (`tests/mutants/run.sh`, SymbiYosys k-induction from a start with every flop
-  at zero, 48 channels). Mutants 97 and 107 are proved to change no output of
-  rru_tokens. Mutants 25 and 94 change u_gate's dep_channel only while
-  dep_commit is low, and every reader of dep_channel in rru is gated by
+  at zero, 48 channels). In the draw of the current RTL they are 24, 95, 98
+  and 109, the same edits as 25, 94, 97 and 107 of the frozen RTL's draw,
+  under which names the proofs stand. Mutants 97 and 107 are proved to change
+  no output of rru_tokens. Mutants 25 and 94 change u_gate's dep_channel only
+  while dep_commit is low, and every reader of dep_channel in rru is gated by
   dep_valid and dep_commit, so no port of rru changes. The proofs treat the
   clock gates as enables and do not cover other power-up values. The
-  departure queue (wait_channel) serves no function at rru level and is a
-  candidate for removal at the next RTL change.
+  departure queue (wait_channel) serves no function at rru level.
+- The equivalence proof of the new rru_rewind lets the frozen module's
+  unknowns (a channel index of 48 or more) take any value, and its control
+  fails by running past its 600 s limit rather than by a counterexample.
 - A restore waits behind the restores and commits of other channels, so during
   a burst of misses a CKPT read of W can return the value before the restore
   for more than 64 cycles after the miss.
-- From global route on, the flow no longer checks hold from the scan_en port,
-  which neither sign-off mode times, since hold repair stalled on it. The
-  check still runs in the clock-tree stage, where it adds hold buffers to the
-  scan enable tree.
-- Clock skew reads 273.9 ps on core_clk in the final stage (latency 278 to
-  530 ps), and the gate enables of the split clock gates are among the worst
-  setup paths.
-- The detailed-route stage of route-1 printed 58,692 violations, read from
-  the router's report, which lists at most 10,000 of each type. The stage now
-  takes the router's own count (110,761 there), and has not run since.
+- The flow sets no timing from the scan_en port, which neither sign-off mode
+  times, so the scan enable tree is sized for slew only. The flow's check of
+  check_setup drops the SE pins. Its copy in the synthesis report
+  (flow/synth/report.tcl) has no bad-input case of its own.
+- Setup skew reads 306.4 ps on core_clk after the tree of cts-6, between a
+  register at 689.7 ps and a clock gate's clock pin at 395.0 ps, and gate
+  enables are among the worst setup paths. The tree stage takes 55 minutes,
+  most of it in setup repair (600 iterations) and hold repair (6,076
+  buffers).
+- The second global route after repair (grt-6) lost the setup and hold that
+  repair had reached on the first route's estimates, since the repaired design
+  is routed again from scratch.
 
 Tools
 -----
@@ -174,7 +213,8 @@ Commands
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with pictures and timing reports in build/rru/reports/ |
 | `make model` | both Murphi models (outside CI) |
 | `make stitch cts grt route final gds` | the back-end stages; `eco` (timing repair on the routed database) is written and has not run |
-| `make signoff` | the flow to GDS, `signoff run`, and the project's own checks; it has not run to its end (its sign-off run was stopped after 47 minutes on this block) |
+| `tests/rewind_equiv/run.sh` | equivalence of rru_rewind with the frozen RTL's, and its control (outside CI, about 15 minutes) |
+| `make signoff` | the flow to GDS, `signoff run`, and the project's own checks; its parts have run one by one (about 2 h 49 min to GDS and 85 min of sign-off), not in one call |
 | `make stage-gates final-checks correlation fit-rc check-cases` | the project's own checks of the routed block, and their bad inputs |
 | `tests/four_state/run.sh`, `make scan-shift` | the project's four-state reset run and scan shift simulation |
 
