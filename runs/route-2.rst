@@ -317,10 +317,15 @@ check but ir and routing had ended after 67 minutes:
    PASS  constrained  19 of 19 items passed, 4007 s
    PASS  sdc          22 of 22 items passed, 4011 s
 
-ir and routing had not ended when this record was written. The drop
-analyses of ir had finished, with 0.92% on VDD and 1.67% on VSS at 78.9 mW
-(route-1, with straps every 4.8 um: 0.80% and 0.89%), both within the 3%
-limit. Routing's tile checks had begun.
+ir passed next, after 4,316 s:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4316 s
+
+Its drop is 0.92% on VDD and 1.67% on VSS at 78.9 mW (route-1, with straps
+every 4.8 um: 0.80% and 0.89%), within the 3% limit. The run was stopped
+before routing ended.
 
 Against route-1, exceptions, constrained and sdc now pass outright, and the
 clocks check passes its port skew items (route-1: 77.1 ps against 58.8 ps on

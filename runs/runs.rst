@@ -286,7 +286,7 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - route-2.rst
    * - route-2
      - 95dd902
-     - first iteration of detailed route, final stage, GDS, sign-off run stopped before ir and routing ended
+     - first iteration of detailed route, final stage, GDS, sign-off run stopped before routing ended
      - -110.5 (extracted and sign-off)
      - -35,083
      - -26.0 (extracted and sign-off)
