@@ -19,7 +19,7 @@ grt: cts
 	$(call stage,$(BUILD_DIR)/5_1_grt.odb,$(BACKEND_COMMON) flow/scripts/global_route.tcl $(DESIGN_DIR)/route.tcl $(BUILD_DIR)/4_cts.odb,$(call timed,5_1_grt) xvfb-run -a $(OPENROAD_ROUTE) flow/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log)
 
 route: grt
-	$(call stage,$(BUILD_DIR)/5_route.odb,$(BACKEND_COMMON) flow/scripts/detail_route.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/detail_route.tcl $(BUILD_DIR)/5_1_grt.odb,$(call timed,5_2_route) $(OPENROAD_DETAIL_ROUTE) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log)
+	$(call stage,$(BUILD_DIR)/5_route.odb,$(BACKEND_COMMON) flow/scripts/detail_route.tcl $(DESIGN_DIR)/route.tcl $(BUILD_DIR)/5_1_grt.odb,$(call timed,5_2_route) $(OPENROAD_DETAIL_ROUTE) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log)
 
 # Timing ECO on the routed database. FINAL_SOURCE=5_3_eco takes it to the
 # final stage; by default the final stage reads the detailed route.

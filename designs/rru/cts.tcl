@@ -4,10 +4,17 @@ set clock_wire_layer M3
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set cts_sink_cluster_size 20
 set cts_sink_cluster_diameter 25
-# With 64 registers a gate, the enables of the split gates were the worst
-# paths at global route, since each enable spreads over all its copies.
-set clock_gate_max_sinks 128
-set clock_max_wire_length 40
+# Gates split to 128 registers kept up to four levels of buffers below them,
+# and their clock pins arrived about 300 ps ahead of their registers (run
+# cts-6). Each gate now drives at most one leaf cluster, with a drive that
+# keeps the leaf slew near 35 ps at TT.
+set clock_gate_max_sinks $cts_sink_cluster_size
+set clock_gate_sizes {6 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 20 ICGx4_ASAP7_75t_L}
+# Long nets cut after the tree put up to three more buffers on some trunk
+# branches and not on their neighbours, about 80 ps of skew. Leaf nets are
+# short by construction, the gates' groups and the builder's clusters both
+# within the cluster diameter, and the builder spaces trunk buffers itself.
+set clock_buffer_distance 40
 
 set setup_margin_ps $setup_guard_band(cts)
 set hold_margin_ps 10

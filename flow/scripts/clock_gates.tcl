@@ -3,12 +3,14 @@
 # the tree builder hangs several levels of buffers below a gate with hundreds
 # of registers. Its clock pin then arrives far ahead of the registers that
 # drive its enable, and the gating check loses that time. Each large gate is
-# copied here, once for every group of at most max_sinks registers, the groups
-# cut by recursive bisection of the registers' places, and each copy is placed
-# at the centre of its group.
+# copied here, once for every group of at most max_sinks registers within
+# max_extent, the groups cut by recursive bisection of the registers' places,
+# and each copy is placed
+# at the centre of its group. With groups of one leaf cluster, every gate
+# drives its registers directly and sits at the bottom of its branch.
 
-proc sink_groups {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
+proc sink_groups {sinks max_sinks max_extent} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs {}
@@ -19,17 +21,33 @@ proc sink_groups {sinks max_sinks} {
   }
   set xs [lsort -real $xs]
   set ys [lsort -real $ys]
+  set extent [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if {[llength $sinks] <= $max_sinks && $extent <= $max_extent} {
+    return [list $sinks]
+  }
   set index 1
   if {[lindex $xs end] - [lindex $xs 0] < [lindex $ys end] - [lindex $ys 0]} {
     set index 2
   }
   set sorted [lsort -real -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-    [sink_groups [lrange $sorted $half end] $max_sinks]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_extent] \
+    [sink_groups [lrange $sorted $half end] $max_sinks $max_extent]]
 }
 
-proc split_clock_gates {max_sinks} {
+# gate cell for a group of registers
+proc gate_cell_for {sizes count} {
+  foreach {limit cell} $sizes {
+    if {$count <= $limit} {
+      return $cell
+    }
+  }
+  return [lindex $sizes end]
+}
+
+proc split_clock_gates {max_sinks max_extent sizes} {
+  set db [ord::get_db]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
@@ -49,13 +67,13 @@ proc split_clock_gates {max_sinks} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    set groups [sink_groups $sinks $max_sinks]
+    set groups [sink_groups $sinks $max_sinks [expr {$max_extent * $dbu}]]
     if {[llength $groups] < 2} {
+      $gate swapMaster [$db findMaster [gate_cell_for $sizes [llength $sinks]]]
       continue
     }
     incr split
 
-    set master [$gate getMaster]
     set number 0
     foreach group $groups {
       set x 0.0
@@ -67,8 +85,11 @@ proc split_clock_gates {max_sinks} {
       set x [expr {round($x / [llength $group])}]
       set y [expr {round($y / [llength $group])}]
 
+      set master [$db findMaster [gate_cell_for $sizes [llength $group]]]
+
       # the first group keeps the synthesized gate
       if {$number == 0} {
+        $gate swapMaster $master
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
         incr number
@@ -94,5 +115,5 @@ proc split_clock_gates {max_sinks} {
       incr copies
     }
   }
-  puts "clock gates: $split gates with more than $max_sinks registers split, $copies copies added"
+  puts "clock gates: $split gates split to at most $max_sinks registers within $max_extent um, $copies copies added"
 }

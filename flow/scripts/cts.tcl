@@ -7,7 +7,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] clock_gates.tcl]
-split_clock_gates $clock_gate_max_sinks
+split_clock_gates $clock_gate_max_sinks $cts_sink_cluster_diameter $clock_gate_sizes
+
+# Each enable now drives every copy of its gate, so the enable nets are
+# buffered before the tree.
+estimate_parasitics -placement
+repair_design -max_utilization $max_utilization
 detailed_placement
 
 # SRAM clock pins
@@ -29,13 +34,24 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
 
 # tree
+# Only the nets of the clock ports get a tree. The gates are its sinks, and
+# each drives its own registers directly, so it is not hung above a subtree
+# of its own that the builder balances coarsely.
+set root_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend root_nets [[[$block findBTerm [get_name $source]] getNet] getName]
+  }
+}
+puts "cts: trees for [join $root_nets {, }]"
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list [read_lines [file join $tech_dir cts_buffers.txt]] \
+  -clk_nets $root_nets \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
-  -balance_levels \
   -sink_clustering_size $cts_sink_cluster_size \
   -sink_clustering_max_diameter $cts_sink_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -97,12 +113,6 @@ foreach {iterm root} $macro_clocks {
   $iterm connect $best
   puts [format "cts: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
 }
-
-# long leaf nets
-# After the tree of route-1, 189 leaf nets of gated branches reached sinks
-# more than 30 um from their driver (up to 111 um), and sign-off read clock
-# slews up to 267 ps against 60 ps on 128 register clock pins.
-repair_clock_nets -max_wire_length $clock_max_wire_length
 
 source [file join [file dirname [info script]] scan_order.tcl]
 reorder_scan_chains [file join $report_dir scan_chains.txt] [file join $report_dir 4_cts.scan_chains.txt]

@@ -4,12 +4,11 @@ source [file join [file dirname [info script]] backend.tcl]
 set ::clock_tree_built 1
 load_stage 5_1_grt
 source [file join $design_dir route.tcl]
-source [file join $design_dir detail_route.tcl]
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 
-# The first routed pass goes on to GDS and sign-off with any violations the
-# router leaves, so that sign-off measures them (the count is printed and
+# A route that ends with violations goes on to GDS and sign-off, so that
+# sign-off measures them (the count is printed and
 # reports/5_route_drc.rpt lists them). ROUTE_ALLOW_VIOLATIONS=0 stops instead.
 set route_allow_violations [expr {[info exists ::env(ROUTE_ALLOW_VIOLATIONS)] ? $::env(ROUTE_ALLOW_VIOLATIONS) : 1}]
 
@@ -25,6 +24,22 @@ if {[llength $counts] == 0} {
   fail "detailed route printed no violation count (DRT-0199)"
 }
 set markers [lindex $counts end]
+
+# violations, time and memory of each iteration
+set table [open [file join $report_dir 5_route_iterations.txt] w]
+puts $table [format "%-9s %11s %10s %12s" iteration violations elapsed "peak (MB)"]
+set iteration ""
+foreach line [split $route_log "\n"] {
+  if {[regexp {Start (\d+)(st|nd|rd|th) optimization iteration} $line -> number]} {
+    set iteration $number
+  } elseif {[regexp {Number of violations = (\d+)} $line -> count]} {
+    set violations $count
+  } elseif {$iteration ne "" && [regexp {elapsed time = (\S+), memory = \S+ \(MB\), peak = ([\d.]+)} $line -> elapsed peak]} {
+    puts $table [format "%-9s %11s %10s %12.0f" $iteration $violations $elapsed $peak]
+    set iteration ""
+  }
+}
+close $table
 puts "detailed route: $markers violations left"
 if {$markers > 0 && !$route_allow_violations} {
   save_stage 5_route_failed

@@ -13,9 +13,11 @@ foreach {layer adjustment} $layer_adjustments {
 
 # clock trunks
 # The tree was built without a rule, which repair after it needs. Nets
-# between clock buffers get double width and spacing here. The leaf nets
-# keep the default rule because they reach thousands of M1 pins.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# between clock buffers get double spacing here. The leaf nets keep the
+# default rule because they reach thousands of M1 pins. A doubled width is in
+# no layer's width table, and on route-2 the trunks drew more than a third of
+# the router's listed violations.
+create_ndr -name clock_trunk -spacing {*2}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -64,9 +66,16 @@ report_corner_timing 5_1_grt_before_repair
 
 # repair on route estimates
 # Extraction of route-1 read slews up to 587 ps against the 320 ps limit, so
-# slew and load are repaired with a margin.
+# slew and load are repaired with a margin. Only the nets that repair and
+# legalization touch are routed again, because a second whole route lost the
+# slack that repair had reached (grt-6 and grt-7).
+global_route -start_incremental
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent \
   -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_grt_design_congestion.rpt]
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization \
   -repair_tns $repair_tns_percent -max_iterations $repair_max_iterations -verbose
 
@@ -85,12 +94,9 @@ repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps 
 unset_dont_use $buffers
 apply_dont_use
 
-# The repaired design is legalized and routed again from scratch. The
-# incremental route after hold repair of run grt-2 had not ended after 75
-# minutes, against about 30 for a whole route.
+global_route -start_incremental
 detailed_placement
-global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file [file join $report_dir 5_1_grt_repaired_congestion.rpt]
+global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_grt_repaired_congestion.rpt]
 
 check_supplies global_route
 check_legal global_route
