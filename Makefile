@@ -20,6 +20,9 @@ TECH_FILES := build/tech/*.tcl build/tech/*.txt build/tech/*.mk
 SDC_FILES := $(DESIGN_DIR)/constraints/*.sdc
 STAGE_COMMON := flow/scripts/load.tcl $(SDC_FILES) $(TECH_FILES)
 
+# Each stage also writes its run time and peak memory beside its log.
+timed = /usr/bin/time -f '$(1): %e s elapsed, peak memory %M kB' -o $(LOG_DIR)/$(1).time
+
 # A stage reruns only when the hash of its inputs' names and contents differs
 # from the one kept beside its output. File dates are not used.
 # $(call stage,OUTPUT,INPUTS,COMMAND)
@@ -42,27 +45,27 @@ tech:
 	$(call stage,$(TECH_DIR)/layer_rc.tcl,flow/tech/setup.tcl $(wildcard flow/tech/layer_rc_fit.csv),tclsh flow/tech/setup.tcl $(TECH_DIR) 2>&1 | tee $(LOG_DIR)/0_tech.log)
 
 synth: tech
-	$(call stage,$(BUILD_DIR)/1_synth.v,$(SYNTH_INPUTS),$(MAKE) --no-print-directory do-synth 2>&1 | tee $(LOG_DIR)/1_synth.log)
+	$(call stage,$(BUILD_DIR)/1_synth.v,$(SYNTH_INPUTS),$(call timed,1_synth) $(MAKE) --no-print-directory do-synth 2>&1 | tee $(LOG_DIR)/1_synth.log)
 
 floorplan_init: synth
-	$(call stage,$(BUILD_DIR)/2_1_floorplan.odb,$(STAGE_COMMON) flow/scripts/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/pins.tcl $(BUILD_DIR)/1_synth.v,$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_1_floorplan.log)
+	$(call stage,$(BUILD_DIR)/2_1_floorplan.odb,$(STAGE_COMMON) flow/scripts/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/pins.tcl $(BUILD_DIR)/1_synth.v,$(call timed,2_1_floorplan) $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_1_floorplan.log)
 
 scan: floorplan_init
-	$(call stage,$(BUILD_DIR)/2_2_scan.odb,$(STAGE_COMMON) flow/scripts/scan.tcl $(BUILD_DIR)/2_1_floorplan.odb,$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(LOG_DIR)/2_2_scan.log)
+	$(call stage,$(BUILD_DIR)/2_2_scan.odb,$(STAGE_COMMON) flow/scripts/scan.tcl $(BUILD_DIR)/2_1_floorplan.odb,$(call timed,2_2_scan) $(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(LOG_DIR)/2_2_scan.log)
 
 tap: scan
-	$(call stage,$(BUILD_DIR)/2_3_tap.odb,$(STAGE_COMMON) flow/scripts/tap.tcl $(BUILD_DIR)/2_2_scan.odb,$(OPENROAD) flow/scripts/tap.tcl 2>&1 | tee $(LOG_DIR)/2_3_tap.log)
+	$(call stage,$(BUILD_DIR)/2_3_tap.odb,$(STAGE_COMMON) flow/scripts/tap.tcl $(BUILD_DIR)/2_2_scan.odb,$(call timed,2_3_tap) $(OPENROAD) flow/scripts/tap.tcl 2>&1 | tee $(LOG_DIR)/2_3_tap.log)
 
 pdn: tap
-	$(call stage,$(BUILD_DIR)/2_floorplan.odb,$(STAGE_COMMON) flow/scripts/pdn.tcl $(DESIGN_DIR)/pdn.tcl $(BUILD_DIR)/2_3_tap.odb,$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(LOG_DIR)/2_4_pdn.log)
+	$(call stage,$(BUILD_DIR)/2_floorplan.odb,$(STAGE_COMMON) flow/scripts/pdn.tcl $(DESIGN_DIR)/pdn.tcl $(BUILD_DIR)/2_3_tap.odb,$(call timed,2_4_pdn) $(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(LOG_DIR)/2_4_pdn.log)
 
 floorplan: pdn
 
 place_gp: floorplan
-	$(call stage,$(BUILD_DIR)/3_1_place_gp.odb,$(STAGE_COMMON) flow/scripts/global_place.tcl $(DESIGN_DIR)/place.tcl $(BUILD_DIR)/2_floorplan.odb,$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_1_place_gp.log)
+	$(call stage,$(BUILD_DIR)/3_1_place_gp.odb,$(STAGE_COMMON) flow/scripts/global_place.tcl $(DESIGN_DIR)/place.tcl $(BUILD_DIR)/2_floorplan.odb,$(call timed,3_1_place_gp) $(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_1_place_gp.log)
 
 place: place_gp
-	$(call stage,$(BUILD_DIR)/3_place.odb,$(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/images.tcl $(DESIGN_DIR)/place.tcl $(BUILD_DIR)/3_1_place_gp.odb,$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOG_DIR)/3_2_place.log && IMAGE_STAGE=3_place xvfb-run -a $(OPENROAD) flow/scripts/images.tcl 2>&1 | tee $(LOG_DIR)/3_3_images.log)
+	$(call stage,$(BUILD_DIR)/3_place.odb,$(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/images.tcl $(DESIGN_DIR)/place.tcl $(BUILD_DIR)/3_1_place_gp.odb,$(call timed,3_2_place) $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOG_DIR)/3_2_place.log && IMAGE_STAGE=3_place xvfb-run -a $(OPENROAD) flow/scripts/images.tcl 2>&1 | tee $(LOG_DIR)/3_3_images.log)
 
 CHECK_DB ?= $(BUILD_DIR)/3_1_place_gp.odb
 check-floorplan: place_gp

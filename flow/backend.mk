@@ -4,9 +4,6 @@ OPENROAD_ROUTE := openroad -exit -no_init -threads 8
 OPENROAD_DETAIL_ROUTE := openroad -exit -no_init -threads 12
 BACKEND_COMMON := $(STAGE_COMMON) flow/scripts/backend.tcl
 
-# Each stage also writes its run time and peak memory beside its log.
-timed = /usr/bin/time -f '$(1): %e s elapsed, peak memory %M kB' -o $(LOG_DIR)/$(1).time
-
 .PHONY: stitch cts grt route eco final gds scan-shift
 
 stitch: place
