@@ -85,3 +85,4 @@ clean:
 	rm -rf $(BUILD_DIR) $(TECH_DIR)
 
 -include flow/backend.mk
+-include tests/checks.mk
