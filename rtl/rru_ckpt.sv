@@ -37,12 +37,15 @@ module rru_ckpt
   output logic [5:0]                commit_clear_channel,
   output logic [NUM_CHANNELS-1:0]   restoring,
 
-  // rewind read
+  // rewind read, with the first two stages of the miss pipeline
   input  logic                      rewind_valid,
   input  logic [5:0]                rewind_channel,
   input  logic                      rewind_from_working,
   input  logic                      rewind_commit,
   output logic [31:0]               rewind_field0,
+  input  logic                      rewind_stage1,
+  input  logic                      rewind_stage2,
+  input  logic [5:0]                rewind_channel1,
 
   // departures
   input  logic                      dep_valid,
@@ -1217,10 +1220,7 @@ module rru_ckpt
 
   // rewind read data, with a bypass from an arm whose write has not reached
   // the macro yet
-  logic       rewind_stage1;
-  logic [5:0] rewind_channel1;
   logic       rewind_working1;
-  logic       rewind_stage2;
   logic       rewind_working2;
   logic       bypass;
   logic       bypass_field;
@@ -1230,17 +1230,6 @@ module rru_ckpt
   logic       field0_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rewind_stage1 <= 1'b0;
-      rewind_stage2 <= 1'b0;
-    end else begin
-      rewind_stage1 <= rewind_valid;
-      rewind_stage2 <= rewind_stage1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rewind_channel1 <= rewind_channel;
     rewind_working1 <= rewind_from_working;
     rewind_working2 <= rewind_working1;
   end

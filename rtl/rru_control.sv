@@ -99,6 +99,9 @@ module rru_control
   logic        rewind_from_working;
   logic        rewind_commit;
   logic [31:0] rewind_field0;
+  logic        rewind_stage1;
+  logic        rewind_stage2;
+  logic [5:0]  rewind_channel1;
   logic        free_valid;
   logic [7:0]  free_token;
   logic        alloc;
@@ -160,6 +163,9 @@ module rru_control
     .rewind_from_working(rewind_from_working),
     .rewind_commit(rewind_commit),
     .rewind_field0(rewind_field0),
+    .rewind_stage1(rewind_stage1),
+    .rewind_stage2(rewind_stage2),
+    .rewind_channel1(rewind_channel1),
     .free_valid(free_valid),
     .free_token(free_token),
     .alloc(alloc),
@@ -238,6 +244,9 @@ module rru_control
     .rewind_from_working(rewind_from_working),
     .rewind_commit(rewind_commit),
     .rewind_field0(rewind_field0),
+    .rewind_stage1(rewind_stage1),
+    .rewind_stage2(rewind_stage2),
+    .rewind_channel1(rewind_channel1),
     .dep_valid(dep_valid),
     .dep_commit(dep_commit),
     .dep_channel(dep_channel),

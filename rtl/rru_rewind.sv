@@ -45,6 +45,11 @@ module rru_rewind
   output logic                      rewind_commit,
   input  logic [31:0]               rewind_field0,
 
+  // first two stages of the miss pipeline
+  output logic                      rewind_stage1,
+  output logic                      rewind_stage2,
+  output logic [5:0]                rewind_channel1,
+
   // tokens
   input  logic                      free_valid,
   input  logic [7:0]                free_token,
@@ -307,12 +312,10 @@ module rru_rewind
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
-      miss_event <= 1'b0;
       no_count_event <= 1'b0;
       tag_error_event <= 1'b0;
     end else begin
       dec_valid <= r1_match;
-      miss_event <= decide_miss;
       no_count_event <= decide_drop;
       tag_error_event <= r0_valid && !r1_match;
     end
@@ -461,6 +464,11 @@ module rru_rewind
       miss_with_commit[s] <= miss_with_commit[s-1];
     end
   end
+
+  assign miss_event = miss_valid[0];
+  assign rewind_stage1 = miss_valid[0];
+  assign rewind_stage2 = miss_valid[1];
+  assign rewind_channel1 = miss_channel[0];
 
   // queued commands
   logic [127:0] abort_closed;

@@ -12,6 +12,10 @@ foreach {name source} [list gold $::env(FROZEN) gate $::env(CURRENT)] {
 yosys design -copy-from gold -as gold gold
 yosys design -copy-from gate -as gate gate
 
+# The taps of the miss pipeline, newer than the frozen module, are demoted to
+# wires. They carry miss_valid and miss_channel, which are matched by name.
+yosys delete -port gate/rewind_stage1 gate/rewind_stage2 gate/rewind_channel1
+
 # An unknown in the frozen module (a channel index of 48 or more) may take any value.
 yosys equiv_make gold gate equiv
 yosys hierarchy -top equiv
