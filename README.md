@@ -167,8 +167,9 @@ Known weaknesses, not yet answered:
 - Four mutants survive the bench, and none can be caught by it
   (`tests/mutants/run.sh`, SymbiYosys k-induction from a start with every flop
   at zero, 48 channels). In the draw of the current RTL they are 24, 95, 98
-  and 109, the same edits as 25, 94, 97 and 107 of the frozen RTL's draw,
-  under which names the proofs stand. Mutants 97 and 107 are proved to change
+  and 110, the same edits as 25, 94, 97 and 107 of the frozen RTL's draw,
+  under which names the proofs stand. The mutant check now proves 98 by
+  itself and redraws it, so 24, 95 and 110 are left as survivors. Mutants 97 and 107 are proved to change
   no output of rru_tokens. Mutants 25 and 94 change u_gate's dep_channel only
   while dep_commit is low, and every reader of dep_channel in rru is gated by
   dep_valid and dep_commit, so no port of rru changes. The proofs treat the
