@@ -46,6 +46,75 @@ gds: final
 	    -rd out_file=$(BUILD_DIR)/6_final.gds -rd tech_file=$$(realpath $(BUILD_DIR))/6_final.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_2_gds.log)
 
+# Hand-off views for chip integration, in build/DESIGN/views. They are built
+# from the database, DEF and GDS that the final stage and make gds last wrote,
+# and the target reruns no flow stage. Every session has one thread, and
+# VIEW_JOBS of them run at a time.
+include $(DESIGN_DIR)/views.mk
+export VIEW_DIR := $(BUILD_DIR)/views
+VIEW_JOBS ?= 3
+OPENROAD_VIEWS := openroad -exit -no_init -threads 1
+VIEW_INPUTS := $(STAGE_COMMON) flow/scripts/views.tcl $(DESIGN_DIR)/views.mk $(BUILD_DIR)/6_final.odb
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner)_$(mode)))
+PYTHON_EXE ?= python3
+
+.PHONY: views views-files views-gds views-physical views-model-sdc views-check \
+  $(addprefix views-sdc-,$(VIEW_MODES)) $(addprefix views-model-,$(VIEW_MODELS))
+
+views:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views-files && \
+	$(MAKE) --no-print-directory views-check && \
+	echo "make views: $$(( $$(date +%s) - start )) s"
+
+views-files: views-gds views-physical $(addprefix views-sdc-,$(VIEW_MODES)) $(addprefix views-model-,$(VIEW_MODELS))
+
+views-gds:
+	@mkdir -p $(VIEW_DIR)
+	test -s $(BUILD_DIR)/6_final.gds
+	ln -sfn ../6_final.gds $(VIEW_DIR)/$(DESIGN).gds
+
+# LEF abstract, netlists with and without physical cells, and the SPEF
+views-physical:
+	@mkdir -p $(VIEW_DIR)
+	$(call stage,$(VIEW_DIR)/$(DESIGN).spef,$(VIEW_INPUTS),VIEW_STEP=physical $(call timed,7_1_views_physical) $(OPENROAD_VIEWS) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_1_views_physical.log)
+
+$(addprefix views-sdc-,$(VIEW_MODES)): views-sdc-%: views-physical
+	$(call stage,$(VIEW_DIR)/$(DESIGN).$*.sdc,$(VIEW_INPUTS) $(VIEW_DIR)/$(DESIGN).spef,VIEW_STEP=sdc VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_MODE=$* $(call timed,7_2_views_sdc_$*) $(OPENROAD_VIEWS) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_2_views_sdc_$*.log)
+
+# The models read each mode's SDC without the driving cell on the clock
+# ports. write_timing_model adds that cell's delay, about 25 ps, to every arc.
+# The edit is made on the line that drives all inputs, and the copy fails
+# unless exactly one line changed.
+views-model-sdc:
+	@mkdir -p $(VIEW_DIR)
+	@for mode in $(VIEW_MODES); do \
+	  sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $(DESIGN_DIR)/constraints/$$mode.sdc > $(VIEW_DIR)/model.$$mode.sdc; \
+	  changed=$$(diff $(DESIGN_DIR)/constraints/$$mode.sdc $(VIEW_DIR)/model.$$mode.sdc | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "model.$$mode.sdc: $$changed lines changed, 1 expected"; exit 1; fi; \
+	done
+
+$(addprefix views-model-,$(VIEW_MODELS)): views-model-%: views-physical views-model-sdc
+	$(call stage,$(VIEW_DIR)/$(DESIGN)_$*.lib,$(VIEW_INPUTS) $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/model.$(lastword $(subst _, ,$*)).sdc,\
+	  VIEW_STEP=model VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_MODE=$(lastword $(subst _, ,$*)) \
+	  $(call timed,7_3_views_$*) $(OPENROAD_VIEWS) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_3_views_$*.log)
+
+# Each view is read back by a second tool: the LEF and GDS by KLayout, the
+# models, netlists, SPEF and SDC by OpenSTA.
+views-check:
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) tests/views_layout.py $(DESIGN) $(BUILD_DIR)/6_final.def $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).gds 2>&1 | tee $(LOG_DIR)/views_layout.log
+	VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_NETLIST=$(DESIGN).physical.v VIEW_DEF=$(BUILD_DIR)/6_final.def \
+	  sta -no_init -no_splash -exit -threads 1 tests/views_netlist.tcl 2>&1 | tee $(LOG_DIR)/views_netlist_physical.log
+	@for mode in $(VIEW_MODES); do \
+	  VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_NETLIST=$(DESIGN).v VIEW_DEF=$(BUILD_DIR)/6_final.def VIEW_MODE=$$mode \
+	    $(call timed,views_netlist_$$mode) sta -no_init -no_splash -exit -threads 1 tests/views_netlist.tcl 2>&1 | tee $(LOG_DIR)/views_netlist_$$mode.log || exit 1; \
+	done
+	@for model in $(VIEW_MODELS); do \
+	  VIEW_MODEL=$$model sta -no_init -no_splash -exit -threads 1 tests/views_model.tcl 2>&1 | tee $(LOG_DIR)/views_model_$$model.log || exit 1; \
+	done
+	@echo "views check: every view read back"
+
 SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
 SCAN_ORDER ?= $(BUILD_DIR)/reports/4_cts.scan_chains.txt
 scan-shift:
@@ -87,6 +156,8 @@ check-cases:
 	! tclsh tests/check_setup_filter.tcl tests/cases/check_setup_unconstrained/check_setup.rpt > $(CASE_LOG)/check_setup_unconstrained.log
 	grep -q '^u_control.u_rewind.remaining_q\[7\]\$$_SDFFE_PN0P_/D$$' $(CASE_LOG)/check_setup_unconstrained.log
 	! grep -q '/SE$$' $(CASE_LOG)/check_setup_unconstrained.log
+	! $(PYTHON_EXE) tests/views_layout.py $(DESIGN) tests/cases/views_lef_truncated/$(DESIGN).def tests/cases/views_lef_truncated/$(DESIGN).lef > $(CASE_LOG)/views_lef_truncated.log
+	grep -q '^LEF read .*Unexpected end of file.*FAIL$$' $(CASE_LOG)/views_lef_truncated.log
 	@echo "check cases: every check failed on its bad input"
 
 # The whole sign-off: the flow to GDS, the sign-off command, then the
