@@ -1,5 +1,22 @@
 # own checks on the routed block
-.PHONY: scan-shift stage-gates final-checks correlation check-cases signoff
+.PHONY: views-check scan-shift stage-gates final-checks correlation check-cases signoff
+
+# Each view is read back by a second tool: the LEF and GDS by KLayout, the
+# models, netlists, SPEF and SDC by OpenSTA.
+views-check:
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) tests/views_layout.py $(DESIGN) $(BUILD_DIR)/6_final.def $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).gds 2>&1 | tee $(LOG_DIR)/views_layout.log
+	VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_NETLIST=$(DESIGN).physical.v VIEW_DEF=$(BUILD_DIR)/6_final.def \
+	  sta -no_init -no_splash -exit -threads 1 tests/views_netlist.tcl 2>&1 | tee $(LOG_DIR)/views_netlist_physical.log
+	@for mode in $(VIEW_MODES); do \
+	  VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_NETLIST=$(DESIGN).v VIEW_DEF=$(BUILD_DIR)/6_final.def VIEW_MODE=$$mode \
+	    $(call timed,views_netlist_$$mode) sta -no_init -no_splash -exit -threads 1 tests/views_netlist.tcl 2>&1 | tee $(LOG_DIR)/views_netlist_$$mode.log || exit 1; \
+	done
+	@for model in $(VIEW_MODELS); do \
+	  VIEW_MODEL=$$model sta -no_init -no_splash -exit -threads 1 tests/views_model.tcl 2>&1 | tee $(LOG_DIR)/views_model_$$model.log || exit 1; \
+	done
+	@echo "views check: every view read back"
+
 
 SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
 SCAN_ORDER ?= $(BUILD_DIR)/reports/4_cts.scan_chains.txt
@@ -33,6 +50,8 @@ check-cases:
 	! tclsh tests/check_setup_filter.tcl tests/cases/check_setup_unconstrained/check_setup.rpt > $(CASE_LOG)/check_setup_unconstrained.log
 	grep -q '^u_control.u_rewind.remaining_q\[7\]\$$_SDFFE_PN0P_/D$$' $(CASE_LOG)/check_setup_unconstrained.log
 	! grep -q '/SE$$' $(CASE_LOG)/check_setup_unconstrained.log
+	! $(PYTHON_EXE) tests/views_layout.py $(DESIGN) tests/cases/views_lef_truncated/$(DESIGN).def tests/cases/views_lef_truncated/$(DESIGN).lef > $(CASE_LOG)/views_lef_truncated.log
+	grep -q '^LEF read .*Unexpected end of file.*FAIL$$' $(CASE_LOG)/views_lef_truncated.log
 	@echo "check cases: every check failed on its bad input"
 
 # The whole sign-off: the flow to GDS, the sign-off command, then the
@@ -43,6 +62,7 @@ signoff:
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory gds || exit 1; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	tests/four_state/run.sh $(BUILD_DIR)/1_synth.v build/four_state || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/6_final.odb || failed="$$failed check-floorplan"; \
