@@ -1,7 +1,9 @@
-# Global routing and the ECO use eight threads, detailed routing twelve and
-# the other stages four.
+# Global routing and the ECO use eight threads, detailed routing ten and the
+# other stages four. Detailed routing peaked at 43.8 GB on twelve threads
+# (route-1) and at 41.1 GB on ten (route-2a), on a machine of 48 GB; the
+# count is pinned so that runs repeat.
 OPENROAD_ROUTE := openroad -exit -no_init -threads 8
-OPENROAD_DETAIL_ROUTE := openroad -exit -no_init -threads 12
+OPENROAD_DETAIL_ROUTE := openroad -exit -no_init -threads 10
 BACKEND_COMMON := $(STAGE_COMMON) flow/scripts/backend.tcl
 
 .PHONY: stitch cts grt route eco final gds

@@ -8,20 +8,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The rails reach M9 through single-cut stacks, which take one track on each
-# layer from M3 to M7. At a pitch of 4.8 um for each net (run route-1) the
-# stacks' landings caused 92% of the M6 routing violations, while the worst
-# drop was 0.80% at clock leaf buffers beside the macros. A pitch of 7.2 um
-# takes a third of the stacks away and still puts every macro, the narrowest
-# 8.93 um wide, under a whole strap of both nets.
+# The rails climb to M5 straps under the M9 straps, and the M5 straps reach
+# M8 and M9 only where an M8 strap crosses them. The single-cut stacks from
+# the M2 rails to M9 at every rail crossing of route-2 left 5,576 M6 spacing
+# markers at their landings in the first routing iteration (run route-2a),
+# while the worst drop was 1.67% of the 3% allowed.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 7.2 -offset 1.94
+add_pdn_stripe -grid core -layer M8 -width 0.4 -pitch 6.75 -offset 0.2 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 7.2 -offset 1.6 -extend_to_boundary
 
-# M8 runs along the rails and a stack cannot pass through an M8 strap, so the
-# M8 straps are narrow and centred between two rails, clear of the stack pads.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -pitch 13.5 -offset 0.095 -extend_to_boundary
-
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid

@@ -5,8 +5,12 @@ set clock_bottom_layer M4
 # global route
 # With 0.25 on every layer the placed design used about 30% of M2 to M4 and
 # 10% of M5 to M7, without overflow. M2 and M3 give up more, so the long
-# nets climb and the pin access near the checkpoint pair keeps its tracks.
-set layer_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+# nets climb and the pin access keeps its tracks. At 0.40 on M2 and 0.30 on
+# M3, M2 still held 45% of the violations of the first detailed-route
+# iteration (31.8k of 71.2k, eolKeepOut and pin-access rechecks the largest
+# types) and M3 19%, while M5 to M7 used 10% to 32% of their tracks at
+# global route (run route-2a).
+set layer_adjustments {M2 0.55 M3 0.40 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 100
 
 set slew_margin_percent 20
