@@ -99,7 +99,7 @@ proc save_stage {name} {
   write_db [file join $build_dir $name.odb]
 }
 
-# The flow SDC sets no timing from scan_en, so the SE pins of scan flops and
+# The flow SDC sets no timing from the scan enable port, so the SE pins of scan flops and
 # clock gates are the only endpoints left unconstrained on purpose.
 proc without_scan_enable_pins {log} {
   set kept {}

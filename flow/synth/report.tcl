@@ -104,7 +104,7 @@ puts [exec cat $::env(REPORT_DIR)/synth_summary.txt]
 
 # an unconstrained netlist stops the stage
 # The clock gates' SE pins are left unconstrained on purpose, since the flow
-# SDC sets no timing from scan_en.
+# SDC sets no timing from the scan enable port.
 utl::redirectStringBegin
 check_setup -verbose
 set problems {}

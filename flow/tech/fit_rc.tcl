@@ -1,4 +1,4 @@
-set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build/rru"}]
+set build_dir $env(BUILD_DIR)
 set fit_db [expr {[info exists env(FIT_DB)] ? $env(FIT_DB) : [file join $build_dir 6_final.odb]}]
 set fit_out [expr {[info exists env(FIT_OUT)] ? $env(FIT_OUT) : [file join [file dirname [info script]] layer_rc_fit.csv]}]
 set work_dir [expr {[info exists env(FIT_WORK)] ? $env(FIT_WORK) : [file join $build_dir fit_rc]}]
