@@ -36,6 +36,12 @@ prove() {
 
 prove current rtl PASS
 prove control "$work/control/rtl" FAIL
+# The control must fail for the planted reason: the late stage-1 read left
+# unproven, not a time-out or another signal.
+if ! grep -q 'Unproven .*u_ckpt\.rewind_stage1_gold' "$work/control.log"; then
+  echo "control did not fail on u_ckpt.rewind_stage1"
+  failed=1
+fi
 
 if [ $failed -ne 0 ]; then
   echo "CKPT EQUIVALENCE FAIL"
