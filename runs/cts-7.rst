@@ -105,3 +105,40 @@ BUFx12f cells (about 300 ps). No register clock pin exceeded the SS slew
 limit before repair. The flow now builds the tree as in cts-7d (commit
 389b2b5), and the skew that is left lies in the builder's own tree between
 ungated registers and gate clock pins.
+
+The whole tree stage of commit 389b2b5 (cts-7e)
+-----------------------------------------------
+
+Run cts-7e took commit 389b2b5 from synthesis through the tree stage with
+repair, on four threads. Its build folder was lost with the machine during
+global route, before its reports could be committed; the figures are those
+read from its logs at the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage wall time
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Hold buffers
+     - Setup skew (ps)
+     - Cells
+   * - cts-6 (commit 95dd902)
+     - 3,326 s
+     - +7.7
+     - +4.7
+     - 6,076
+     - 306.4
+     - 111,687
+   * - cts-7e (commit 389b2b5)
+     - 663 s
+     - +38.4
+     - -2.1
+     - 3,962
+     - 151.3
+     - 107,401
+
+The tree stage now takes a fifth of its time and a third fewer hold
+buffers, and gains 30.7 ps of setup, but it still misses its guard band of
+60 ps. Utilization after the tree is 55.7%.

@@ -295,3 +295,36 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 18,411
      - 112,881
      - route-2.rst
+   * - route-2a
+     - 95dd902 with a spacing-only trunk rule
+     - first iteration of detailed route on route-2's global route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 71,191 router violations
+     - 18,411
+     - 112,881
+     - route-2a.rst
+   * - cts-7a to cts-7d
+     - 95dd902 to 389b2b5
+     - clock tree on place-5's placement, before repair
+     - -367.5 (cts-7d, before repair)
+     - -169,630
+     - not run
+     - n/a
+     - not run
+     - not read
+     - not read
+     - cts-7.rst
+   * - cts-7e
+     - 389b2b5
+     - clock trees with repair (build lost in global route)
+     - +38.4
+     - not read
+     - -2.1
+     - n/a
+     - not run
+     - not read
+     - 107,401
+     - cts-7.rst
