@@ -82,4 +82,11 @@ The capacitance model has no via term because the parasitic estimate has none, s
 
 `set_layer_rc` takes Liberty units per micron, which are kohm and fF in this kit (the platform's M2, 0.0462 and 0.1845, is 46 ohm/um and 0.18 fF/um), so `setup.tcl` divides the fitted resistance by 1000. The signal and clock figures of `set_wire_rc` are the means of the fitted layers weighted by `signal_um` and by `clock_um`. For a net with the block's layer mix, the placement estimate then gives the same total as the layer figures.
 
-The per-layer correlation target compares the capacitance in `layer_rc.tcl` with a fit made on the routed block under test, and each of M2 to M7 must agree within 10% of the fitted figure. No routed block exists yet, so the table is not committed and `layer_rc.tcl` carries the platform's figures.
+The per-layer correlation target compares the capacitance in `layer_rc.tcl` with a fit made on the routed block under test, and each of M2 to M7 must agree within 10% of the fitted figure. The committed table was fitted on the first routed block (its first line names the database and commit); until a block has been routed, a new project starts without it and `layer_rc.tcl` carries the platform's figures.
+
+## On a new block
+
+1. Run `make tech` on the installed kit. Nothing in this folder names a block; the block's own settings (outline, grid, tree, clock gate sizes, routing layers and margins) live in `designs/BLOCK/`.
+2. Delete `layer_rc_fit.csv`, so that the first pass estimates with the platform's figures, and take the block through detailed routing.
+3. Run `make fit-rc`, then `make tech`; every stage after the technology set-up runs again with the fitted figures.
+4. Keep the guard bands unless the measured loss between stages on the new block's final runs says otherwise. How the bands were derived from the loss between stages is in *Turquino-RRU plan*, section Stage guard bands. A band is never lowered to pass a gate.
