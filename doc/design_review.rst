@@ -187,3 +187,87 @@ and are fixed in *Turquino-RRU interface*.
        before writes and updates are accepted, and a channel reopens with any
        epoch (section Resets).
      - ``+test=core_reset``
+
+Review of the implementation
+----------------------------
+
+A review of the routed passes found seven faults in the implementation.
+Each row gives the fix made and the run that measures it; a row whose run
+has not ended says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 34 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Detailed routing stopped after its first iteration, so routing, DRC,
+       LVS, slack, electrical and correlation were measured on wires that
+       were still being ripped up.
+     - serious
+     - Detailed routing runs to the router's own end (64 iterations) and
+       writes its violations, time and memory per iteration to
+       reports/5_route_iterations.txt.
+     - route-3: 40,763 violations after the first iteration and 3 from the
+       21st on; the run ended with the session before the final stage
+   * - 22
+     - The first routing iteration left most violations at causes the
+       records already showed: single-cut supply stacks from M2 to M9 at
+       every rail crossing, pin access on M2, and the checkpoint pair's pin
+       edges sending about 1,040 wires south into the hottest region.
+     - serious
+     - The rails climb to M5 straps and reach M8 and M9 only where an M8
+       strap crosses; global route keeps back 55% of M2 and 40% of M3. The
+       checkpoint pair is not yet moved or turned: open.
+     - route-2a (71,191), route-3 (40,763 after the first iteration, M6
+       spacing 898 against 7,696)
+   * - 23
+     - Global route after repair routed the whole design again, and the
+       second route lost what repair had reached (grt-7: -27.8 ps became
+       -46.7 ps).
+     - moderate
+     - Repair runs inside global_route -start_incremental and
+       -end_incremental, so only touched nets are rerouted.
+     - grt-8: -122.4 ps after repair from -245.3 ps; the loss from the
+       tree to global route is larger than in grt-7 and its cause is open
+   * - 24
+     - Clock gates arrived about 300 ps ahead of their registers (setup
+       skew 306.4 ps), which made gate enables critical, and the insertion
+       delay of about 690 ps made OCV large.
+     - serious
+     - Each gate is split to one leaf cluster of at most 20 registers within
+       25 um and sized for it, and only the clock ports' nets get a built
+       tree.
+     - cts-7a to cts-7e: setup skew 152.4 ps, source latency 441 ps; the
+       clock slew at TT is measured by sign-off, not yet run on this tree
+   * - 25
+     - The correlation record named detailed-route detours as the cause of
+       a 52.6 ps offset without a run that shows it.
+     - moderate
+     - To be measured again on a converged route, net by net on the worst
+       endpoints: open.
+     - not yet run; route-3 ended before extraction
+   * - 26
+     - The comparison with the RTL failed behind 9 RTL registers that copied
+       the rewind pipeline's miss_valid and miss_channel.
+     - serious
+     - The copies are removed and rru_ckpt reads miss_valid[0],
+       miss_valid[1] and miss_channel[0]. rru_control is proved equivalent
+       to the one before (tests/ckpt_equiv/run.sh), and its control fails on
+       the planted signal.
+     - tests/ckpt_equiv (current proved in 696 s, control unproven on
+       u_ckpt.rewind_stage1); bench, coverage and mutants through signoff on
+       the changed RTL; the comparison on a routed block is not yet run
+   * - 27
+     - make signoff had never run in one call, and its parts took about
+       4 h 15 min with one routing iteration.
+     - moderate
+     - Every stage writes its wall time and peak memory; the tree stage runs
+       no long-net cut and fewer repair moves; detailed routing is pinned at
+       ten threads.
+     - route-3: synthesis to global route 59 min, detailed routing to
+       iteration 53 in 2 h; a whole make signoff has still not ended

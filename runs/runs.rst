@@ -328,3 +328,47 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - not read
      - 107,401
      - cts-7.rst
+   * - place-6
+     - 3180e4f
+     - detailed placement with repair
+     - +66.8
+     - 0
+     - not run
+     - 0 (estimate)
+     - not run
+     - not read
+     - not read
+     - route-3.rst
+   * - cts-8
+     - 3180e4f
+     - clock trees with repair
+     - +0.3
+     - 0
+     - +4.6
+     - n/a
+     - not run
+     - 17,499
+     - 107,330
+     - route-3.rst
+   * - grt-8
+     - 3180e4f
+     - global route with repair inside an incremental route
+     - -122.4
+     - -56,096
+     - +8.4
+     - 0
+     - not run
+     - 17,724
+     - 108,807
+     - route-3.rst
+   * - route-3
+     - 3180e4f
+     - detailed route to iteration 53 of 64 (session ended)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 3 router violations (M6 metal spacing) from iteration 21
+     - 17,724 (before routing)
+     - 108,807 (before routing)
+     - route-3.rst
