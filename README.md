@@ -26,6 +26,14 @@ iteration of detailed routing. Its sign-off run passes exceptions,
 constrained, sdc and the port skew that route-1 missed, but the comparison with
 the RTL now fails (see Status).
 
+A third pass (commit 3180e4f, run route-3) removed the RTL's rewind copies,
+split the clock gates to leaf clusters, lightened the supply stacks and routed
+to the router's own end: its first iteration left 40,763 violations and the
+21st on 3 (M6 metal spacing); global route ended at -122.4 ps without overflow.
+Its final stage, extraction and sign-off run have not been run, so the figures
+below still come from route-1 and route-2. `make signoff` needs Debian's xvfb
+(xvfb-run) for the layout pictures.
+
 RTL freeze
 ----------
 
