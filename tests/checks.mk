@@ -54,14 +54,17 @@ check-cases:
 	grep -q '^LEF read .*Unexpected end of file.*FAIL$$' $(CASE_LOG)/views_lef_truncated.log
 	@echo "check cases: every check failed on its bad input"
 
-# The whole sign-off: the flow to GDS, the sign-off command, then the
-# project's own checks. Every check runs even after an earlier one fails,
-# and the target fails if any did.
+# The whole sign-off: the flow to GDS, then the sign-off command (eight
+# jobs, its output in logs/signoff_run.log) beside the project's own checks,
+# which read the same final database and write only under the build folder.
+# Every check runs even after an earlier one fails, and the target fails if
+# any did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 signoff:
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory gds || exit 1; \
-	signoff run signoff/$(DESIGN).toml -j 8 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	mkdir -p $(LOG_DIR); \
+	signoff run signoff/$(DESIGN).toml -j 8 --record --out $(SIGNOFF_OUT) > $(LOG_DIR)/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	tests/four_state/run.sh $(BUILD_DIR)/1_synth.v build/four_state || failed="$$failed four-state"; \
@@ -70,5 +73,7 @@ signoff:
 	$(MAKE) --no-print-directory stage-gates || failed="$$failed stage-gates"; \
 	$(MAKE) --no-print-directory correlation || failed="$$failed correlation"; \
 	$(MAKE) --no-print-directory check-cases || failed="$$failed check-cases"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(LOG_DIR)/signoff_run.log; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

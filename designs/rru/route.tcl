@@ -25,5 +25,12 @@ set repair_tns_percent 1
 set repair_max_iterations 50
 
 # detailed route
-set route_end_iteration 64
+# In route-3 (ten threads) the router's count fell to 6 by iteration 4 and
+# stood at 3 (metal spacing on M6) from iteration 21 to iteration 53, at up
+# to 3:49 an iteration: the iterations after 21 changed nothing. The route
+# ends at iteration 25, and every fifth iteration writes its violations
+# (reports/5_route_drc.rpt-N.rpt), so a class that stays can be read while
+# the route runs.
+set route_end_iteration 25
+set route_report_step 5
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -14,7 +14,9 @@ set route_allow_violations [expr {[info exists ::env(ROUTE_ALLOW_VIOLATIONS)] ? 
 
 set violations_report [file join $report_dir 5_route_drc.rpt]
 utl::teeStringBegin
-detailed_route -output_drc $violations_report -droute_end_iter $route_end_iteration -verbose 1
+set report_step [expr {[info exists route_report_step] ? $route_report_step : 0}]
+detailed_route -output_drc $violations_report -droute_end_iter $route_end_iteration \
+  -drc_report_iter_step $report_step -verbose 1
 set route_log [utl::teeStringEnd]
 
 # The report lists at most 10,000 violations of each type, so the count is
