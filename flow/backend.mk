@@ -104,3 +104,14 @@ $(addprefix views-model-,$(VIEW_MODELS)): views-model-%: views-physical views-mo
 fit-rc:
 	@mkdir -p $(LOG_DIR)
 	FIT_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) flow/tech/fit_rc.tcl 2>&1 | tee $(LOG_DIR)/fit_rc.log
+
+# Slack of one stage's netlist under the placement estimate against global
+# route, split into data path, launch clock and capture clock
+# (flow/scripts/estimate_compare.tcl). Reads COMPARE_STAGE, writes
+# COMPARE_OUT; changes no stage.
+.PHONY: estimate-compare
+COMPARE_STAGE ?= 4_cts
+COMPARE_OUT ?= $(BUILD_DIR)/compare_$(COMPARE_STAGE)
+estimate-compare:
+	@mkdir -p $(COMPARE_OUT)
+	COMPARE_STAGE=$(COMPARE_STAGE) COMPARE_OUT=$(COMPARE_OUT) $(OPENROAD) flow/scripts/estimate_compare.tcl 2>&1 | tee $(COMPARE_OUT)/estimate_compare.log

@@ -73,13 +73,136 @@ proc clock_slacks {} {
   }
 }
 
+
+# The worst path to one endpoint under the session's parasitics, with input
+# pins, nets and their capacitance. A list of through pins, where given,
+# holds the path to the one found in the other session.
+proc path_report {endpoint through} {
+  set command [list report_checks -path_delay max -corner slow -format full -digits 2 \
+                 -fields {input_pins nets cap slew fanout}]
+  foreach pin $through {
+    lappend command -through [get_pins $pin]
+  }
+  set object [get_pins -quiet $endpoint]
+  if {[llength $object] == 0} {
+    set object [get_ports $endpoint]
+  }
+  lappend command -to $object
+  utl::redirectStringBegin
+  {*}$command
+  return [utl::redirectStringEnd]
+}
+
+# Pins of the data path (from the launch clock pin to the endpoint) with
+# their incremental delay, and the nets with their capacitance.
+proc path_parse {text} {
+  set pins {}
+  set nets {}
+  set in_data 0
+  set launch ""
+  set capture ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay} $line -> delay time]} {
+      if {$launch eq ""} {
+        set launch $delay
+        set in_data 1
+      } else {
+        set capture $delay
+      }
+      continue
+    }
+    if {[regexp {data arrival time} $line]} {
+      set in_data 0
+      continue
+    }
+    if {[regexp {^\s*(-?[\d.]+)\s+slack \(} $line -> slack]} {
+      continue
+    }
+    if {!$in_data} {
+      continue
+    }
+    if {[regexp {(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $line -> delay time pin master]} {
+      lappend pins [list $pin $master $delay]
+    } elseif {[regexp {^\s*(\d+)\s+([\d.]+)\s+(\S+) \(net\)\s*$} $line -> fanout cap net]} {
+      lappend nets [list $net $fanout $cap]
+    }
+  }
+  if {$launch eq "" || $capture eq "" || ![info exists slack] || [llength $pins] == 0} {
+    error "cannot read the path report"
+  }
+  return [list $slack $launch $capture $pins $nets]
+}
+
 # timing sessions, each in its own openroad run
 if {[info exists env(CORRELATION_STEP)]} {
   source flow/scripts/load.tcl
   set ::clock_tree_built 1
   read_views
 
-  if {$env(CORRELATION_STEP) eq "extracted"} {
+  set step $env(CORRELATION_STEP)
+  if {$step eq "paths_extracted"} {
+    read_db $routed_db
+    read_constraints
+    read_spef [file join $work_dir extracted.spef]
+    check_annotation
+  } elseif {$step eq "paths_global_route"} {
+    read_db $grt_db
+    read_constraints
+    set_parasitic_estimates
+    if {![grt::have_routes]} {
+      fail "$grt_db holds no global routes"
+    }
+    estimate_parasitics -global_routing
+    check_annotation
+  }
+  if {[string match paths_* $step]} {
+    # the worst path of each listed endpoint, routed first; global route
+    # follows the routed path's pins
+    set kind [string range $step 6 end]
+    file mkdir [file join $work_dir paths]
+    set index 0
+    foreach endpoint [read_lines [file join $work_dir paths_endpoints.txt]] {
+      set through {}
+      if {$kind eq "global_route"} {
+        set through [read_lines [file join $work_dir paths ${index}_through.txt]]
+      }
+      set text [path_report $endpoint $through]
+      set channel [open [file join $work_dir paths ${index}_$kind.txt] w]
+      puts $channel $text
+      close $channel
+      lassign [path_parse $text] slack launch capture pins nets
+      set channel [open [file join $work_dir paths ${index}_${kind}_pins.txt] w]
+      puts $channel "# slack $slack launch $launch capture $capture"
+      foreach row $pins {
+        lassign $row pin master delay
+        set object [get_pins -quiet $pin]
+        set direction [expr {[llength $object] == 1 ? [get_property $object direction] : "port"}]
+        puts $channel "$pin $direction $delay"
+      }
+      foreach row $nets {
+        puts $channel "net [join $row { }]"
+      }
+      close $channel
+      if {$kind eq "extracted"} {
+        set channel [open [file join $work_dir paths ${index}_through.txt] w]
+        foreach row [lrange $pins 1 end-1] {
+          puts $channel [lindex $row 0]
+        }
+        close $channel
+      }
+      set names [lmap row $nets {lindex $row 0}]
+      utl::redirectStringBegin
+      report_wire_length -net $names -[expr {$kind eq "extracted" ? "detailed_route" : "global_route"}] -verbose
+      set channel [open [file join $work_dir paths ${index}_${kind}_wires.txt] w]
+      puts $channel [utl::redirectStringEnd]
+      close $channel
+      incr index
+    }
+    puts "$step: $index paths"
+    exit 0
+  }
+
+  if {$step eq "extracted"} {
     read_db $routed_db
     read_constraints
     # extract_parasitics leaves timing unannotated, so the SPEF is written and
@@ -275,6 +398,105 @@ if {$compared > 0} {
       puts [format "  %-60s extracted %8.1f ps, global route %8.1f ps" $endpoint $slack [expr {$slack + $delta}]]
     }
   }
+}
+
+
+# net by net on the endpoints furthest apart
+proc read_path {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {^# slack (\S+) launch (\S+) capture (\S+)} $text -> slack launch capture]} {
+    error "no header in $path"
+  }
+  set pins {}
+  set nets {}
+  foreach line [lrange [split [string trim $text] \n] 1 end] {
+    if {[regexp {^net (\S+) (\d+) (\S+)$} $line -> net fanout cap]} {
+      dict set nets $net [list $fanout $cap]
+    } elseif {[regexp {^(\S+) (\S+) (\S+)$} $line -> pin direction delay]} {
+      lappend pins $pin [list $direction $delay]
+    } else {
+      error "cannot read the line '$line' of $path"
+    }
+  }
+  return [list $slack $launch $capture $pins $nets]
+}
+
+set path_count 10
+if {[info exists ranked] && [llength $argv] == 0} {
+  file mkdir [file join $work_dir paths]
+  set channel [open [file join $work_dir paths_endpoints.txt] w]
+  foreach row [lrange $ranked 0 $path_count-1] {
+    puts $channel [lindex $row 2]
+  }
+  close $channel
+  foreach step {paths_extracted paths_global_route} {
+    set env(CORRELATION_STEP) $step
+    if {[catch {exec {*}$openroad [info script] > [file join $work_dir $step.log] 2>@1} message]} {
+      figure "$step session" "stopped, see $step.log" "runs" 0
+      finish
+    }
+  }
+  unset env(CORRELATION_STEP)
+}
+if {[file exists [file join $work_dir paths_endpoints.txt]]} {
+  set channel [open [file join $work_dir paths_endpoints.txt] r]
+  set path_endpoints [split [string trim [read $channel]] \n]
+  close $channel
+  puts "net by net, the [llength $path_endpoints] endpoints furthest apart (global route minus extracted, ps):"
+  puts [format "  %-8s %-8s %-8s %-8s %-8s %-8s  %s" slack launch capture wires cells paths endpoint]
+  set totals [dict create slack 0.0 launch 0.0 capture 0.0 wires 0.0 cells 0.0]
+  set net_rows {}
+  set index 0
+  foreach endpoint $path_endpoints {
+    if {[catch {
+      lassign [read_path [file join $work_dir paths ${index}_extracted_pins.txt]] slack_x launch_x capture_x pins_x nets_x
+      lassign [read_path [file join $work_dir paths ${index}_global_route_pins.txt]] slack_g launch_g capture_g pins_g nets_g
+    } message]} {
+      figure "net-by-net path $index" "unreadable: $message" "present" 0
+      incr index
+      continue
+    }
+    set same [expr {[dict keys $pins_x] eq [dict keys $pins_g]}]
+    set wires 0.0
+    set cells 0.0
+    if {$same} {
+      dict for {pin row} $pins_x {
+        lassign $row direction delay_x
+        set delay_g [lindex [dict get $pins_g $pin] 1]
+        if {$direction eq "input"} {
+          set wires [expr {$wires + $delay_g - $delay_x}]
+        } else {
+          set cells [expr {$cells + $delay_g - $delay_x}]
+        }
+      }
+      dict for {net row} $nets_x {
+        if {[dict exists $nets_g $net]} {
+          lappend net_rows [list [expr {[lindex [dict get $nets_g $net] 1] - [lindex $row 1]}] $net \
+            [lindex $row 0] [lindex [dict get $nets_g $net] 1] [lindex $row 1] $index]
+        }
+      }
+    }
+    set row [list slack [expr {$slack_g - $slack_x}] launch [expr {$launch_g - $launch_x}] \
+               capture [expr {$capture_g - $capture_x}] wires $wires cells $cells]
+    dict for {key value} $row {
+      dict set totals $key [expr {[dict get $totals $key] + $value}]
+    }
+    puts [format "  %+8.1f %+8.1f %+8.1f %+8.1f %+8.1f %-8s  %s" {*}[dict values $row] \
+      [expr {$same ? "same" : "differ"}] $endpoint]
+    incr index
+  }
+  set n [llength $path_endpoints]
+  puts [format "  mean: slack %+.1f, launch clock %+.1f, capture clock %+.1f, wire delay %+.1f, cell delay %+.1f (paths that differ count in slack and clocks only)" \
+    {*}[lmap key {slack launch capture wires cells} {expr {[dict get $totals $key] / $n}}]]
+  puts "  nets with the largest change of capacitance (global route minus extracted):"
+  foreach row [lrange [lsort -real -decreasing -index 0 [lmap row $net_rows {list [expr {abs([lindex $row 0])}] {*}[lrange $row 1 end]}]] 0 4] {
+    lassign $row size net fanout cap_g cap_x index
+    puts [format "    %-50s fanout %3d  global route %7.2f fF  extracted %7.2f fF  (path %d)" $net $fanout $cap_g $cap_x $index]
+  }
+} else {
+  puts "net by net: no path reports in $work_dir, not compared"
 }
 
 # per-layer capacitance
