@@ -115,3 +115,12 @@ COMPARE_OUT ?= $(BUILD_DIR)/compare_$(COMPARE_STAGE)
 estimate-compare:
 	@mkdir -p $(COMPARE_OUT)
 	COMPARE_STAGE=$(COMPARE_STAGE) COMPARE_OUT=$(COMPARE_OUT) $(OPENROAD) flow/scripts/estimate_compare.tcl 2>&1 | tee $(COMPARE_OUT)/estimate_compare.log
+
+# Clock arrival at every register, gate and macro of one stage, grouped by
+# clock, gating, depth and unit (flow/scripts/clock_latency.tcl).
+.PHONY: clock-latency
+LATENCY_STAGE ?= 4_cts
+LATENCY_OUT ?= $(BUILD_DIR)/latency_$(LATENCY_STAGE)
+clock-latency:
+	@mkdir -p $(LATENCY_OUT)
+	LATENCY_STAGE=$(LATENCY_STAGE) LATENCY_OUT=$(LATENCY_OUT) $(OPENROAD) flow/scripts/clock_latency.tcl 2>&1 | tee $(LATENCY_OUT)/clock_latency.log

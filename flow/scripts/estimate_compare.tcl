@@ -29,25 +29,28 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bo
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# the global-route stage's trunk rule (flow/scripts/global_route.tcl)
-create_ndr -name clock_trunk -spacing {*2}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [master_of [$iterm getInst]]]} {
-      set trunk 0
-      break
+# A stage after global route keeps its routes and its trunk rule. Before it,
+# the design is routed as the global-route stage does ahead of repair.
+if {![grt::have_routes]} {
+  create_ndr -name clock_trunk -spacing {*2}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [master_of [$iterm getInst]]]} {
+        set trunk 0
+        break
+      }
+    }
+    if {$trunk} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
     }
   }
-  if {$trunk} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
+  pin_access
+  global_route -congestion_iterations $congestion_iterations
 }
-pin_access
-global_route -congestion_iterations $congestion_iterations
 
 # One report_checks path, split into its parts (ps).
 proc path_parts {endpoint} {
@@ -93,9 +96,48 @@ foreach mode {global_routing placement} {
     }
     dict set results $mode $endpoint $parts
     if {$index < 5} {
+      utl::redirectStringBegin
+      report_checks -to $endpoint -path_delay max -corner slow -format full -digits 1 \
+        -fields {input_pins nets cap slew fanout}
+      set detail [utl::redirectStringEnd]
       set channel [open [file join $out_dir path_${index}_$mode.txt] w]
-      puts $channel $text
+      puts $channel $detail
       close $channel
+      if {$mode eq "global_routing"} {
+        set names {}
+        foreach {line pin} [regexp -all -inline -line {^.*\d\s+[\^v]\s+(\S+)\s+\(\S+\)\s*$} $detail] {
+          set object [get_pins -quiet $pin]
+          if {[llength $object] == 1 && [get_property $object direction] eq "output"} {
+            lappend names [get_full_name [get_nets -of_objects $object]]
+          }
+        }
+        set channel [open [file join $out_dir path_${index}_wires.txt] w]
+        puts $channel "# net, global-route guide length by layer (um), pin spread"
+        foreach name $names {
+          set net [$block findNet $name]
+          set dbu [$block getDbUnitsPerMicron]
+          set lengths [dict create]
+          foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+            set layer [[$guide getLayer] getName]
+            dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0) + $length}]
+          }
+          puts $channel [format "guides %s %s" $name [join [lmap {layer length} $lengths {format "%s %.1f" $layer $length}] ", "]]
+          set xs {}
+          set ys {}
+          foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+          }
+          if {[llength $xs] > 1} {
+            set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+            puts $channel [format "hpwl %s %.1f um, %d pins" $name $hpwl [llength $xs]]
+          }
+        }
+        close $channel
+      }
     }
     incr index
   }
