@@ -1,12 +1,8 @@
-# Clock arrival at every register and clock gate of one stage, grouped by
-# clock, by gating and by top-level unit, with the buffer depth from the
-# clock port. Reads LATENCY_STAGE (default 4_cts) with the placement
-# estimate, or with global-route parasitics where the database holds routes;
-# writes LATENCY_OUT/latency.txt (one line a clock pin) and a summary.
-
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
+# clock arrival at every register, gate and macro of one stage
+# Global-route parasitics are used where the database holds routes.
 set stage [expr {[info exists ::env(LATENCY_STAGE)] ? $::env(LATENCY_STAGE) : "4_cts"}]
 set out_dir $::env(LATENCY_OUT)
 file mkdir $out_dir
@@ -59,6 +55,8 @@ proc clock_path {iterm} {
   return [list $depth $gates]
 }
 
+# units are named by the first LATENCY_UNIT_DEPTH levels of the instance name
+set unit_depth [expr {[info exists ::env(LATENCY_UNIT_DEPTH)] ? $::env(LATENCY_UNIT_DEPTH) : 1}]
 set rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -88,10 +86,7 @@ foreach inst [$block getInsts] {
       continue
     }
     lassign [clock_path $iterm] depth gates
-    set unit [lindex [split [$inst getName] .] 0]
-    if {[string match u_control* [$inst getName]]} {
-      set unit [join [lrange [split [$inst getName] .] 0 1] .]
-    }
+    set unit [join [lrange [split [$inst getName] .] 0 $unit_depth-1] .]
     set kind [expr {[string match ICG* [$master getName]] ? "gate" : ([$master isBlock] ? "macro" : "register")}]
     lappend rows [list [get_name [lindex $clocks 0]] $kind $unit $gates $depth $arrival $name]
   }
@@ -129,7 +124,9 @@ puts $channel "$stage, $estimate estimate, clock arrival at the slow corner (ps)
 summarize $rows {0 1} "by clock and kind" $channel
 summarize $rows {0 1 3} "by clock, kind and clock gates passed" $channel
 summarize $rows {0 1 4} "by clock, kind and depth from the port" $channel
-summarize [lsearch -all -inline -index 0 $rows core_clk] {1 2} "core_clk by kind and unit" $channel
+foreach clock [lsort -unique [lmap row $rows {lindex $row 0}]] {
+  summarize [lsearch -all -inline -index 0 $rows $clock] {1 2} "$clock by kind and unit" $channel
+}
 close $channel
 set channel [open [file join $out_dir summary.txt] r]
 puts [read $channel]

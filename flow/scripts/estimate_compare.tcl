@@ -1,20 +1,10 @@
-# Where a stage's slack goes between the placement estimate and global
-# route: one netlist, timed twice in one session.
-#
-# Loads COMPARE_STAGE (default 4_cts), routes it globally as the global-route
-# stage does before its repair, then times the worst COMPARE_COUNT endpoints
-# of the slow corner under the global-route estimate and under the placement
-# estimate. Each endpoint's change of slack is split into the data path, the
-# launch clock and the capture clock (with uncertainty, reconvergence and
-# setup time in the last). Writes COMPARE_OUT/endpoints.txt, the full
-# reports of the worst paths under both estimates, and a summary.
-#
-#   COMPARE_OUT=build/rru/compare openroad -exit -no_init -threads 4 \
-#     flow/scripts/estimate_compare.tcl
-
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
+# one netlist timed under the placement estimate and under global route
+# Each endpoint's change of slack is split into the data path, the launch
+# clock and the capture clock (uncertainty, reconvergence and setup time
+# stay with the capture side).
 set stage [expr {[info exists ::env(COMPARE_STAGE)] ? $::env(COMPARE_STAGE) : "4_cts"}]
 set count [expr {[info exists ::env(COMPARE_COUNT)] ? $::env(COMPARE_COUNT) : 200}]
 set out_dir $::env(COMPARE_OUT)
