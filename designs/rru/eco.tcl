@@ -4,6 +4,7 @@
 set eco_setup_margin_ps 10
 set eco_hold_margin_ps 5
 # Each move costs a reroute of its nets, so the worst 2% of the failing
-# endpoints are worked, within a fixed number of moves.
+# endpoints are worked, within a fixed number of moves. Global route's
+# repair (grt-8) reached its end within 100 moves.
 set eco_repair_tns_percent 2
-set eco_repair_max_iterations 300
+set eco_repair_max_iterations 100
