@@ -4,7 +4,7 @@
 set eco_setup_margin_ps 10
 set eco_hold_margin_ps 5
 # Each move costs a reroute of its nets, so the worst 2% of the failing
-# endpoints are worked, within a fixed number of moves. Global route's
-# repair (grt-8) reached its end within 100 moves.
+# endpoints are worked, within a fixed number of moves. A move took about
+# 15 s at global route, so 100 keep the repair near half an hour.
 set eco_repair_tns_percent 2
 set eco_repair_max_iterations 100
