@@ -33,8 +33,10 @@ final: $(if $(filter 5_3_eco,$(FINAL_SOURCE)),eco,route)
 # The layer map comes from the platform's KLayout technology. Its LEF paths
 # are written relative to the DEF's folder, where KLayout looks for them.
 # The macros stay empty cells, since the platform has no layout for them.
-GDS_CELLS := $(foreach tag,$(shell sed -n 's/^set vt_flavours {\(.*\)}/\1/p' build/tech/vt.tcl 2>/dev/null | sed 's/SLVT/SL/; s/LVT/L/; s/RVT/R/'),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach gds,$(GDS_CELLS),$(subst _220121a.gds,_1x_220121a.lef,$(subst /gds/,/lef/,$(gds))))
+# The set-up is read when the GDS is streamed, not when make starts: in a
+# clean build it does not exist yet.
+GDS_CELLS = $(foreach tag,$(shell sed -n 's/^set vt_flavours {\(.*\)}/\1/p' build/tech/vt.tcl 2>/dev/null | sed 's/SLVT/SL/; s/LVT/L/; s/RVT/R/'),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach gds,$(GDS_CELLS),$(subst _220121a.gds,_1x_220121a.lef,$(subst /gds/,/lef/,$(gds))))
 
 gds: final
 	$(call stage,$(BUILD_DIR)/6_final.gds,$(BUILD_DIR)/6_final.def $(GDS_CELLS),\
