@@ -209,11 +209,13 @@ has not ended says so.
        LVS, slack, electrical and correlation were measured on wires that
        were still being ripped up.
      - serious
-     - Detailed routing runs to the router's own end (64 iterations) and
-       writes its violations, time and memory per iteration to
-       reports/5_route_iterations.txt.
-     - route-3: 40,763 violations after the first iteration and 3 from the
-       21st on; the run ended with the session before the final stage
+     - Detailed routing runs 25 iterations, past the point where route-3's
+       count stopped changing (iteration 21 of 64), writes its violations
+       every fifth iteration, and sign-off measures the block routed to
+       that end.
+     - route-3 (3 violations from iteration 21 to 53); route-4: 10
+       violations after iteration 25 (3 after iteration 24), all at one
+       macro pin edge; open
    * - 22
      - The first routing iteration left most violations at causes the
        records already showed: single-cut supply stacks from M2 to M9 at
@@ -222,9 +224,12 @@ has not ended says so.
      - serious
      - The rails climb to M5 straps and reach M8 and M9 only where an M8
        strap crosses; global route keeps back 55% of M2 and 40% of M3. The
-       checkpoint pair is not yet moved or turned: open.
+       violations left sit at u_committed's pin edge, where the macro
+       grid's stacks to an M9 strap 0.93 um inside the edge put a pad on M6
+       every 0.768 um across the read data of u_working. The pair is not
+       yet moved and the stacks are not yet kept off the edge: open.
      - route-2a (71,191), route-3 (40,763 after the first iteration, M6
-       spacing 898 against 7,696)
+       spacing 898 against 7,696), route-4 (cause of the last 10)
    * - 23
      - Global route after repair routed the whole design again, and the
        second route lost what repair had reached (grt-7: -27.8 ps became
@@ -232,8 +237,11 @@ has not ended says so.
      - moderate
      - Repair runs inside global_route -start_incremental and
        -end_incremental, so only touched nets are rerouted.
-     - grt-8: -122.4 ps after repair from -245.3 ps; the loss from the
-       tree to global route is larger than in grt-7 and its cause is open
+     - grt-8 and route-4: -122.4 ps after repair from -245.3 ps. On the
+       same netlist the 200 worst endpoints lose 262 ps of data-path delay
+       from the placement estimate to global route and 3 to 5 ps of clock:
+       long placement buffers that global route takes over M2 and M3 with
+       detours (route-4). The fix of that cause is open
    * - 24
      - Clock gates arrived about 300 ps ahead of their registers (setup
        skew 306.4 ps), which made gate enables critical, and the insertion
@@ -242,15 +250,18 @@ has not ended says so.
      - Each gate is split to one leaf cluster of at most 20 registers within
        25 um and sized for it, and only the clock ports' nets get a built
        tree.
-     - cts-7a to cts-7e: setup skew 152.4 ps, source latency 441 ps; the
-       clock slew at TT is measured by sign-off, not yet run on this tree
+     - cts-7a to cts-7e: setup skew 152.4 ps, source latency 441 ps;
+       route-4: register clock pins of core_clk spread from 359.0 to
+       463.2 ps after the tree, setup skew 183.1 ps extracted, and the tree
+       costs 320.7 ps before its repair; the clock slew at TT is in the
+       sign-off run of route-4; open
    * - 25
      - The correlation record named detailed-route detours as the cause of
        a 52.6 ps offset without a run that shows it.
      - moderate
-     - To be measured again on a converged route, net by net on the worst
-       endpoints: open.
-     - not yet run; route-3 ended before extraction
+     - make correlation compares the ten endpoints furthest apart pin by
+       pin along the routed path, and doc/correlation.rst gives the result.
+     - route-4 (doc/correlation.rst)
    * - 26
      - The comparison with the RTL failed behind 9 RTL registers that copied
        the rewind pipeline's miss_valid and miss_channel.
@@ -261,7 +272,9 @@ has not ended says so.
        the planted signal.
      - tests/ckpt_equiv (current proved in 696 s, control unproven on
        u_ckpt.rewind_stage1); bench, coverage and mutants through signoff on
-       the changed RTL; the comparison on a routed block is not yet run
+       the changed RTL; route-4: the comparison still fails, now on 467
+       registers of u_rewind and u_ckpt (rewind_field0, abort_closed,
+       rw_cmd, resume), whose cause is open
    * - 27
      - make signoff had never run in one call, and its parts took about
        4 h 15 min with one routing iteration.
@@ -269,5 +282,8 @@ has not ended says so.
      - Every stage writes its wall time and peak memory; the tree stage runs
        no long-net cut and fewer repair moves; detailed routing is pinned at
        ten threads.
-     - route-3: synthesis to global route 59 min, detailed routing to
-       iteration 53 in 2 h; a whole make signoff has still not ended
+     - route-4: the flow took 3 h 12 min from a clean build to the final
+       database (detailed routing 1 h 52 min, 43.2 GB on ten threads) and
+       stopped at the GDS on a make-file fault of clean builds; after its
+       fix the GDS, views, sign-off and own checks took 70 min, 4 h 23 min
+       in all

@@ -691,8 +691,41 @@ guard band.
 The correlation target allows 50 ps between global-route and extracted slack on
 the 500 worst endpoints. An endpoint at +30 ps after global route can therefore
 read -20 ps after extraction. For that reason no guard band before routing is
-below 50 ps. The bands are reset from the measured correlation once a routed run
-exists.
+below 50 ps.
+
+A stage's band must cover what the stages after it lose. The losses measured
+on the routed run route-4 (core_clk, slow corner, worst slack after each
+stage's repair) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Loss after repair (ps)
+     - Loss before repair (ps)
+   * - placement
+     - clock tree
+     - 66.5
+     - 320.7
+   * - clock tree
+     - global route
+     - 122.7
+     - 245.6
+   * - global route
+     - extraction
+     - 17.8
+     - no repair
+
+The band at global route stays at the 50 ps floor, since 17.8 ps lies under
+it (route-2, with detailed routing stopped after one iteration, lost
+63.8 ps). The band after the tree must then be 122.7 + 50 = 172.7 ps, and
+after placement 66.5 + 172.7 = 239.2 ps. Both are far above the 60 ps and
+75 ps above, which are the specification's minimum and are what the flow
+checks, so no measured loss lowers a band. The next pass raises the flow's
+bands to 175 ps and 240 ps unless it cuts the losses at their causes, which
+runs/route-4.rst names (long wires that the placement estimate does not
+foresee, and the tree's 104 ps spread at the register clock pins).
 
 The first synthesized netlist, placed at the slow corner with scan, clock gates,
 OCV and uncertainty, must reach a worst slack of -59 ps or better, 5% of the

@@ -372,3 +372,38 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 17,724 (before routing)
      - 108,807 (before routing)
      - route-3.rst
+   * - synth-7 to grt-9
+     - 6f1c53a
+     - synthesis to global route from a clean build; every figure repeats
+       place-6, cts-8 and grt-8
+     - +66.8 / +0.3 / -122.4
+     - 0 / 0 / -56,096
+     - n/a / +4.6 / +8.4
+     - 0
+     - n/a
+     - 17,724
+     - 108,807
+     - route-4.rst
+   * - route-4
+     - 6f1c53a (stages), e05b82d (GDS, sign-off)
+     - detailed route to iteration 25, final, GDS, views, sign-off
+     - -140.2
+     - -68,248
+     - -6.1
+     - 0
+     - 10 router violations at one macro pin edge
+     - 17,724
+     - 108,807
+     - route-4.rst
+   * - eco-1
+     - 6af44ed
+     - ECO on route-4's routed database; its detailed route ran out of
+       memory
+     - -78.8 (estimate, not routed)
+     - -18,938 (estimate)
+     - +5.1 (estimate)
+     - n/a
+     - not routed
+     - not routed
+     - 481 cells changed
+     - route-4.rst

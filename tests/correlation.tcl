@@ -121,10 +121,11 @@ proc path_parse {text} {
     if {!$in_data} {
       continue
     }
+    if {[regexp {^\s*(\d+)\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+[\^v]\s+(\S+)\s+\(\S+\)\s*$} $line -> fanout cap pin]} {
+      lappend nets [list $pin $fanout $cap]
+    }
     if {[regexp {(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $line -> delay time pin master]} {
       lappend pins [list $pin $master $delay]
-    } elseif {[regexp {^\s*(\d+)\s+([\d.]+)\s+(\S+) \(net\)\s*$} $line -> fanout cap net]} {
-      lappend nets [list $net $fanout $cap]
     }
   }
   if {$launch eq "" || $capture eq "" || ![info exists slack] || [llength $pins] == 0} {
@@ -179,8 +180,23 @@ if {[info exists env(CORRELATION_STEP)]} {
         set direction [expr {[llength $object] == 1 ? [get_property $object direction] : "port"}]
         puts $channel "$pin $direction $delay"
       }
+      # each net by its driver pin, with its length and vias in that route
+      set block [ord::get_db_block]
+      set length_file [file join $work_dir paths wire_length.txt]
       foreach row $nets {
-        puts $channel "net [join $row { }]"
+        lassign $row pin fanout cap
+        set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        report_wire_length -net $name -[expr {$kind eq "extracted" ? "detailed_route" : "global_route"}] \
+          -verbose -file $length_file
+        set length_channel [open $length_file r]
+        set line [lindex [regexp -all -inline -line {^\S+: \S+ .*$} [read $length_channel]] end]
+        close $length_channel
+        if {[llength $line] < 4} {
+          fail "no wire length for $name"
+        }
+        set length [lindex $line 2]
+        set vias [lindex $line 4]
+        puts $channel [format "net %s %s %s %.1f %s" $pin $fanout $cap $length $vias]
       }
       close $channel
       if {$kind eq "extracted"} {
@@ -190,12 +206,6 @@ if {[info exists env(CORRELATION_STEP)]} {
         }
         close $channel
       }
-      set names [lmap row $nets {lindex $row 0}]
-      utl::redirectStringBegin
-      report_wire_length -net $names -[expr {$kind eq "extracted" ? "detailed_route" : "global_route"}] -verbose
-      set channel [open [file join $work_dir paths ${index}_${kind}_wires.txt] w]
-      puts $channel [utl::redirectStringEnd]
-      close $channel
       incr index
     }
     puts "$step: $index paths"
@@ -412,8 +422,8 @@ proc read_path {path} {
   set pins {}
   set nets {}
   foreach line [lrange [split [string trim $text] \n] 1 end] {
-    if {[regexp {^net (\S+) (\d+) (\S+)$} $line -> net fanout cap]} {
-      dict set nets $net [list $fanout $cap]
+    if {[regexp {^net (\S+) (\d+) (\S+) (\S+) (\S+)$} $line -> net fanout cap length vias]} {
+      dict set nets $net [list $fanout $cap $length $vias]
     } elseif {[regexp {^(\S+) (\S+) (\S+)$} $line -> pin direction delay]} {
       lappend pins $pin [list $direction $delay]
     } else {
@@ -473,8 +483,9 @@ if {[file exists [file join $work_dir paths_endpoints.txt]]} {
       }
       dict for {net row} $nets_x {
         if {[dict exists $nets_g $net]} {
-          lappend net_rows [list [expr {[lindex [dict get $nets_g $net] 1] - [lindex $row 1]}] $net \
-            [lindex $row 0] [lindex [dict get $nets_g $net] 1] [lindex $row 1] $index]
+          lassign [dict get $nets_g $net] fanout cap_g length_g vias_g
+          lassign $row fanout cap_x length_x vias_x
+          lappend net_rows [list [expr {$cap_g - $cap_x}] $net $fanout $cap_g $cap_x $length_g $length_x $vias_g $vias_x $index]
         }
       }
     }
@@ -490,10 +501,19 @@ if {[file exists [file join $work_dir paths_endpoints.txt]]} {
   set n [llength $path_endpoints]
   puts [format "  mean: slack %+.1f, launch clock %+.1f, capture clock %+.1f, wire delay %+.1f, cell delay %+.1f (paths that differ count in slack and clocks only)" \
     {*}[lmap key {slack launch capture wires cells} {expr {[dict get $totals $key] / $n}}]]
-  puts "  nets with the largest change of capacitance (global route minus extracted):"
-  foreach row [lrange [lsort -real -decreasing -index 0 [lmap row $net_rows {list [expr {abs([lindex $row 0])}] {*}[lrange $row 1 end]}]] 0 4] {
-    lassign $row size net fanout cap_g cap_x index
-    puts [format "    %-50s fanout %3d  global route %7.2f fF  extracted %7.2f fF  (path %d)" $net $fanout $cap_g $cap_x $index]
+  puts "  nets with the largest change of capacitance, by driver pin (global route against extracted):"
+  set shown {}
+  foreach row [lsort -real -decreasing -index 0 [lmap row $net_rows {list [expr {abs([lindex $row 0])}] {*}[lrange $row 1 end]}]] {
+    lassign $row size net fanout cap_g cap_x length_g length_x vias_g vias_x index
+    if {$net in $shown} {
+      continue
+    }
+    lappend shown $net
+    puts [format "    %-36s fanout %3d  %6.2f against %6.2f fF  %6.1f against %6.1f um  %4s against %4s vias  (path %d)" \
+      $net $fanout $cap_g $cap_x $length_g $length_x $vias_g $vias_x $index]
+    if {[llength $shown] == 8} {
+      break
+    }
   }
 } else {
   puts "net by net: no path reports in $work_dir, not compared"
