@@ -163,7 +163,7 @@ change:
 Capacitance agrees within 15% net by net, and the routed wire is shorter
 than global route's guides, which count whole routing cells. The routed
 nets carry up to 2.5 times the vias of global route, most on the fanout
-nets whose pins the detailed route reaches on M1 and M2. The extra wire
+nets. The extra wire
 delay therefore lies in resistance that the global-route estimate does not
 count: vias, and the lower layers on which the routed branches end. This is
 read from these nets and not yet proved by a fit; the next step is to fit
