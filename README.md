@@ -13,17 +13,21 @@ project's own Tcl stages after it.
 
 ![routed block, run route-4](runs/images/route-4.png)
 
-The block is **not signed off**. Release 1.0 is commit e05b82d: a `make
-signoff` from a clean build (run route-4) took the frozen RTL with its two
-changes through every stage to a routed, filled and extracted block, its
-views and its GDS, and ran the sign-off command and every check of the
-project. Sign-off ended with SIGNOFF FAIL: 21 checks pass, drc and record fail only on two rows of signoff/pending that the run made stale (both rows are now removed), and rtl, routing, lvs, slack, clocks and electrical are open. The flow to the final database took
-3 h 12 min; the first call then stopped at the GDS on a make-file fault that
-only a clean build shows (fixed in e05b82d), and a second call, which found
-every stage unchanged by its content hash, streamed the GDS and ran the rest
-in 70 min 40 s (4,240 s), 4 h 23 min in all on this machine (15 cores, 48 GB). The figures
-below come from that run unless a row says otherwise. Later commits change
-documents, the analysis scripts and the project's correlation script.
+The block is **not signed off**. Release 1.0 is commit e05b82d, from whose
+`make signoff` run (route-4) every figure below comes unless a row says
+otherwise. A `make signoff` from a clean build of commit 6f1c53a took the
+frozen RTL with its three changes through every stage to a routed, filled
+and extracted block in 3 h 12 min, and then stopped at the GDS on a
+make-file fault that only a clean build shows. Commit e05b82d fixes it and
+changes nothing that a stage reads, and a second `make signoff` there found
+every stage unchanged by its content hash and streamed the GDS, built and
+read back the views, and ran the sign-off command and every check of the
+project in 4,240 s, 4 h 23 min in all on this machine (15 cores, 48 GB).
+Sign-off ended with SIGNOFF FAIL. 21 checks pass, drc and record fail only
+on two rows of signoff/pending that the run made stale (both rows are now
+removed), and rtl, routing, lvs, slack, clocks and electrical are open.
+Later commits change documents, the analysis scripts and the project's
+correlation script.
 
 The routed block misses setup on core_clk by 140.2 ps at SS and hold by
 7.5 ps at FF, has 10 router violations (3 shorts in the trace) at one macro
