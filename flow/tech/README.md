@@ -50,6 +50,8 @@ The fakeram macros have a typical view only, and their access time is one figure
 
 A guard band before routing below 50 ps, the allowance between global route and extraction, stops the generator.
 
+These are the specification's minimum bands. The losses measured on route-4 (66.5 ps from placement to the tree, 122.7 ps from the tree to global route and 17.8 ps from global route to extraction, each after repair) call for 240 ps after placement and 175 ps after the tree, as *Turquino-RRU plan*, section Stage guard bands, derives. The generator still writes the minimum bands, and route-4 misses even those on core_clk.
+
 ## Layer RC
 
 M1 to M7, the vias and the wire estimates are the platform's own figures from its `setRC.tcl`. The platform gives M8 and M9 no resistance, which stops static drop analysis, so their resistance is taken from the platform's OpenRCX rules (`RESOVER` at minimum width), 8.45e-3 and 8.89e-3 kohm/um. Signals do not route above M7, so M8 and M9 carry no capacitance. These figures will be replaced by a fit to OpenRCX once the first block is routed.
