@@ -176,7 +176,12 @@ Known weaknesses
 - Register clock pins of core_clk spread over 104 ps after the tree (359.0 to
   463.2 ps at SS), and the tree costs 320.7 ps of setup before its repair.
 - Detailed routing ends at iteration 25 of the router's 64, because route-3's
-  count did not change from iteration 21 to 53.
+  count did not change from iteration 21 to 53. In route-4 the last
+  iteration raised the count from 3 to 10, and the stage's iteration table
+  lists only the iterations for which the router prints a start line.
+- The comparison with the RTL fails on 467 registers whose cause is not yet
+  read, so the netlist's equivalence to the RTL rests on the synthesized
+  netlist's own check (equiv passes) and gate-level simulation.
 
 Tools
 -----
