@@ -622,7 +622,9 @@ of each net, which joins each stripe it crosses by a stack from M4 to M9
 46.3 / 29 = 1.6 ohm, and 2.4 mA x 1.6 ohm = 3.8 mV.
 
 The stacks within 3 um of a macro edge that holds signal pins are left out,
-because their M6 pads blocked the wires into the pins (run route-5). Every
+because their M6 pads blocked the wires into the pins (run route-5); on the
+checkpoint pair the distance is 6.5 um, since route-6 ended on two M6
+spacing markers at the next strap's stacks, 5.4 um inside u_committed. Every
 macro still has a strap of each net across it, the 8.93 um wide token
 records exactly one, with 55 stacks, and the undo and log macros two, with
 56 and 110 stacks a net.

@@ -32,6 +32,11 @@ add_pdn_connect -grid macro -layers {M4 M9} -max_rows 1 -max_columns 1
 # the macro, held all 77 router violations after iteration 5 of route-5
 # (M6 spacing, shorts and end-of-line keep-outs against their M6 pads, at
 # the pin edges of u_working and u_committed). Those stacks are removed
-# (flow/scripts/pdn.tcl); the next strap lies 7.2 um further in.
-set pin_edge_stack_keepout_um 3.0
+# (flow/scripts/pdn.tcl). Route-6 left its last 2 violations (M6 spacing
+# to VSS, iterations 5 to 25) at the stacks of the next strap, 5.4 um inside
+# u_committed's west pin edge, where the signal wires cross the macro on M5
+# and M6: on the checkpoint pair (33.25 um wide) the keep-out now takes that
+# strap's stacks too. The other macros keep 3 um, since the 8.93 um wide
+# token records hold one strap a net beyond it.
+set pin_edge_stack_keepout_um {fakeram7_64x256 6.5 * 3.0}
 set pin_edge_stack_top_layer M7

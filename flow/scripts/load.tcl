@@ -101,6 +101,8 @@ proc set_parasitic_estimates {} {
 proc apply_dont_use {} {
   global tech_dir
   set_dont_use [read_lines [file join $tech_dir dont_use.txt]]
+  # scan flops are never mapped, but repair may size those in the design
+  unset_dont_use [read_lines [file join $tech_dir scan_sizes.txt]]
 }
 
 proc load_stage {name} {

@@ -6,22 +6,32 @@ source [file join $design_dir pdn.tcl]
 pdngen -failed_via_report [file join $report_dir pdn_failed_vias.rpt]
 
 # Supply stacks near macro pin edges
-# A design that sets pin_edge_stack_keepout_um (designs/DESIGN/pdn.tcl)
-# loses every supply via stack whose centre lies inside a macro within that
-# distance of an edge holding its signal pins. The stacks put a pad on each
+# A design that sets pin_edge_stack_keepout_um (designs/DESIGN/pdn.tcl), as
+# pairs of a master name pattern and a distance in um, loses every supply via
+# stack whose centre lies inside a macro within the distance of the first
+# matching pattern from an edge holding its signal pins. The stacks put a pad on each
 # routing layer across the wires that reach the pins. A stack is named by
 # its vias whose bottom layer is at or below pin_edge_stack_top_layer, the
 # top signal layer; every via and pad at the same centre goes with it.
-proc remove_pin_edge_stacks {keepout_um top_layer_name} {
+proc remove_pin_edge_stacks {keepouts top_layer_name} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
-  set keepout [expr {round($keepout_um * $dbu)}]
   set top_level [[$tech findLayer $top_layer_name] getRoutingLevel]
   set regions {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
+    }
+    set keepout ""
+    foreach {pattern keepout_um} $keepouts {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set keepout [expr {round($keepout_um * $dbu)}]
+        break
+      }
+    }
+    if {$keepout eq ""} {
+      fail "pin_edge_stack_keepout_um gives no keep-out for [[$inst getMaster] getName]"
     }
     set box [$inst getBBox]
     set xl [$box xMin]

@@ -156,6 +156,21 @@ foreach cell {TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAP
 }
 write_generated cells_allowed.txt $allowed_lines
 
+# Scan flops that repair may size and swap flavour. They stay barred from
+# mapping (dont_use.txt), but once the scan swap has put them in, each is a
+# register like any other: with SDFHx1 in the primary flavour alone, every
+# launching register of route-6's failing paths was a fixed x1 cell.
+set scan_sizes {}
+foreach cell $logic_cells {
+  if {[regexp {^SDFHx[1-4]_ASAP7_75t_} $cell]} {
+    lappend scan_sizes $cell
+  }
+}
+if {[llength $scan_sizes] == 0} {
+  error "no SDFH scan flop in $vt_flavours"
+}
+write_generated scan_sizes.txt [list "# [llength $scan_sizes] scan flops that repair may size" {*}[lsort $scan_sizes]]
+
 # clock tree buffers
 set cts_buffers {}
 foreach size {BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f} {
