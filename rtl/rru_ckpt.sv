@@ -25,8 +25,9 @@ module rru_ckpt
 
   // arm, restore and commit updates
   output logic                      arm_apply,
-  output logic                      arm_normal,
-  output logic                      arm_opening,
+  output logic                      arm_base,
+  output logic                      arm_in_range,
+  output logic                      arm_is_count,
   output logic [5:0]                arm_channel,
   output logic [3:0]                arm_epoch,
   output logic [15:0]               arm_count,
@@ -36,6 +37,7 @@ module rru_ckpt
   output logic                      commit_clear,
   output logic [5:0]                commit_clear_channel,
   output logic [NUM_CHANNELS-1:0]   restoring,
+  output logic [NUM_CHANNELS-1:0]   commit_request,
 
   // rewind read, with the first two stages of the miss pipeline
   input  logic                      rewind_valid,
@@ -167,7 +169,6 @@ module rru_ckpt
 
   // per-channel store state
   logic [CH-1:0] flagged;
-  logic [CH-1:0] commit_request;
   logic [CH-1:0] ignore_departure;
   logic [CH-1:0] restore_commit;
   logic [CH-1:0] head_valid;
@@ -259,8 +260,9 @@ module rru_ckpt
   assign capture_need = ones(arm_mask);
 
   assign arm_apply = arm_now;
-  assign arm_normal = arm_normal_kind;
-  assign arm_opening = arm_open_kind;
+  assign arm_base = rst_n && beat_count != 2'd0 && !staging_locked;
+  assign arm_in_range = beat_in_range;
+  assign arm_is_count = beat_is_count;
   assign arm_channel = beat_index;
   assign arm_epoch = beat_epoch;
   assign arm_count = beat_value[COUNT_W-1:0];

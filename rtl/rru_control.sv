@@ -75,11 +75,13 @@ module rru_control
   logic [CH-1:0]   channel_armed_zero;
   logic [CH-1:0]   channel_commit_pending;
   logic [CH-1:0]   restoring;
+  logic [CH-1:0]   commit_request;
 
   // arm, restore, commit
   logic        arm_apply;
-  logic        arm_normal;
-  logic        arm_opening;
+  logic        arm_base;
+  logic        arm_in_range;
+  logic        arm_is_count;
   logic [5:0]  arm_channel;
   logic [3:0]  arm_epoch;
   logic [15:0] arm_count;
@@ -177,8 +179,9 @@ module rru_control
     .retire_token(retire_token),
     .retire_code(retire_code),
     .arm_apply(arm_apply),
-    .arm_normal(arm_normal),
-    .arm_opening(arm_opening),
+    .arm_base(arm_base),
+    .arm_in_range(arm_in_range),
+    .arm_is_count(arm_is_count),
     .arm_channel(arm_channel),
     .arm_epoch(arm_epoch),
     .arm_count(arm_count),
@@ -188,6 +191,7 @@ module rru_control
     .commit_clear(commit_clear),
     .commit_clear_channel(commit_clear_channel),
     .restoring(restoring),
+    .commit_request(commit_request),
     .dep_valid(dep_valid),
     .dep_commit(dep_commit),
     .dep_channel(dep_channel),
@@ -226,8 +230,9 @@ module rru_control
     .channel_armed_zero(channel_armed_zero),
     .channel_commit_pending(channel_commit_pending),
     .arm_apply(arm_apply),
-    .arm_normal(arm_normal),
-    .arm_opening(arm_opening),
+    .arm_base(arm_base),
+    .arm_in_range(arm_in_range),
+    .arm_is_count(arm_is_count),
     .arm_channel(arm_channel),
     .arm_epoch(arm_epoch),
     .arm_count(arm_count),
@@ -237,6 +242,7 @@ module rru_control
     .commit_clear(commit_clear),
     .commit_clear_channel(commit_clear_channel),
     .restoring(restoring),
+    .commit_request(commit_request),
     .rewind_valid(rewind_valid),
     .rewind_channel(rewind_channel),
     .rewind_from_working(rewind_from_working),

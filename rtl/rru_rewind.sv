@@ -65,8 +65,9 @@ module rru_rewind
 
   // arm, restore and commit updates from the checkpoint store
   input  logic                      arm_apply,
-  input  logic                      arm_normal,
-  input  logic                      arm_opening,
+  input  logic                      arm_base,
+  input  logic                      arm_in_range,
+  input  logic                      arm_is_count,
   input  logic [5:0]                arm_channel,
   input  logic [3:0]                arm_epoch,
   input  logic [15:0]               arm_count,
@@ -76,6 +77,7 @@ module rru_rewind
   input  logic                      commit_clear,
   input  logic [5:0]                commit_clear_channel,
   input  logic [NUM_CHANNELS-1:0]   restoring,
+  input  logic [NUM_CHANNELS-1:0]   commit_request,
 
   // departures
   input  logic                      dep_valid,
@@ -262,9 +264,40 @@ module rru_rewind
     entry_onehot[entry_channel] = 1'b1;
   end
 
+  // Each channel decides the arm of the head count beat from its own state,
+  // as the checkpoint store decides it for the beat's channel from the
+  // selected state (arm_apply), so that the beat's channel reaches a
+  // channel's counts only through its own decode. The worst paths of run
+  // route-6 (-35.3 ps at SS, 297 endpoints in the channel table) ran from
+  // the beat's channel through the 48-to-1 selects of the store's decision
+  // and its broadcast to all channels.
+  logic [CH-1:0] arm_normal_here;
+  logic [CH-1:0] arm_opening_here;
+
   for (genvar c = 0; c < CH; c++) begin : g_arm_here
-    assign arm_here[c] = arm_apply && arm_channel == 6'(c);
-    assign armed_nonzero_eff[c] = (arm_here[c] && arm_normal) || armed_q[c] != 16'd0;
+    logic beat_open_here;
+    logic beat_stale_here;
+    logic beat_held_here;
+    logic count_ready_here;
+    logic rewound_here;
+    logic no_count_kind_here;
+
+    assign beat_open_here = arm_in_range && open_q[c];
+    assign beat_stale_here = beat_open_here && epoch_q[c] != arm_epoch;
+    assign beat_held_here = arm_in_range && !beat_stale_here
+                         && (restoring[c] || (arm_is_count && commit_request[c]));
+    assign count_ready_here = arm_base && !beat_held_here && arm_in_range && !beat_stale_here
+                           && arm_is_count && arm_count != 16'd0;
+    assign rewound_here = decide_miss && entry_onehot[c] && arm_in_range && !beat_stale_here
+                       && arm_is_count;
+    assign arm_opening_here[c] = !beat_open_here;
+    assign no_count_kind_here = beat_open_here && channel_count_zero[c] && channel_armed_zero[c]
+                             && !commit_pending_q[c];
+    assign arm_normal_here[c] = beat_open_here && !channel_count_zero[c] && channel_armed_zero[c]
+                             && !commit_pending_q[c];
+    assign arm_here[c] = arm_channel == 6'(c) && count_ready_here && !rewound_here
+                      && (arm_opening_here[c] || no_count_kind_here || arm_normal_here[c]);
+    assign armed_nonzero_eff[c] = (arm_here[c] && arm_normal_here[c]) || armed_q[c] != 16'd0;
   end
 
   assign r1_match = r0_valid && res_entry_valid && r0_tag == res_entry_index;
@@ -378,7 +411,7 @@ module rru_rewind
     assign count_one_here = channel_count_one[c];
     assign departure_here = dep_valid && dep_commit && dep_channel == 7'(c);
     assign commit_decided = hit_here && count_one_here && armed_nonzero_eff[c];
-    assign armed_eff = (arm_here[c] && arm_normal) ? arm_count : armed_q[c];
+    assign armed_eff = (arm_here[c] && arm_normal_here[c]) ? arm_count : armed_q[c];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -390,7 +423,7 @@ module rru_rewind
         commit_pending_q[c] <= 1'b0;
         commit_copy_q[c] <= 1'b0;
       end else begin
-        if (arm_here[c] && arm_opening) begin
+        if (arm_here[c] && arm_opening_here[c]) begin
           open_q[c] <= 1'b1;
           epoch_q[c] <= arm_epoch;
         end else if (miss_here) begin
@@ -410,7 +443,7 @@ module rru_rewind
           remaining_q[c] <= count_one_here ? armed_eff : less_one_here;
           armed_q[c] <= count_one_here ? 16'd0 : armed_eff;
         end else if (arm_here[c]) begin
-          if (arm_normal) begin
+          if (arm_normal_here[c]) begin
             armed_q[c] <= arm_count;
           end else begin
             remaining_q[c] <= arm_count;
@@ -437,6 +470,7 @@ module rru_rewind
 
   always_ff @(posedge clk) begin
     assert (!checks_on || !arm_apply || !restore_done || arm_channel != restore_channel);
+    assert (!checks_on || arm_apply == |arm_here);
     assert (!checks_on || !restore_done || !decide_miss || restore_channel != entry_channel);
   end
 

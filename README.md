@@ -122,6 +122,15 @@ Four have been made:
   decrement its own count. rru_rewind is proved equivalent to the frozen one
   (tests/rewind_equiv/run.sh), and bench, coverage and mutants pass on it.
   Its netlist has 96,827 cells and 14,136.0 um2 of cells (run synth-9).
+- Route-6's failing setup endpoints at sign-off (612) were led by 297 in the
+  channel table reached from the head count beat's channel through
+  rru_ckpt's 48-to-1 selects of the channel state, its arm decision and the
+  decision's broadcast to every channel (-35.3 ps). Commit 3433ba0 lets each
+  channel of rru_rewind decide the arm from its own state, which for the
+  beat's channel equals the store's decision; rru_control is proved
+  equivalent to the one before (tests/ckpt_equiv/run.sh, 660 s, its control
+  unproven), and bench, coverage and mutants pass on it. Its netlist has
+  97,412 cells and 14,214.8 um2 of cells (run synth-10).
 
 The testbench has been extended since the freeze without touching rtl/.
 
