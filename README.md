@@ -125,7 +125,7 @@ Four have been made:
 - Route-6's failing setup endpoints at sign-off (612) were led by 297 in the
   channel table reached from the head count beat's channel through
   rru_ckpt's 48-to-1 selects of the channel state, its arm decision and the
-  decision's broadcast to every channel (-35.3 ps). Commit 3433ba0 lets each
+  decision's broadcast to every channel (-35.3 ps). Commit 29e5ab2 lets each
   channel of rru_rewind decide the arm from its own state, which for the
   beat's channel equals the store's decision; rru_control is proved
   equivalent to the one before (tests/ckpt_equiv/run.sh, 660 s, its control
