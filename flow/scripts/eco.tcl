@@ -110,6 +110,116 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
+
+# Wires of other nets that cross a new, resized or moved cell on its pin
+# layers keep their place over its pins, which the router then has to rip up
+# in a pass of its own (run eco-2: two million violations in iteration 0, see
+# runs/eco-probe.rst). Every net with a wire point, segment, via or patch on
+# M1 or M2 inside such a cell's box, grown by eco_cell_clearance_um, loses
+# its wires too.
+proc nets_crossing_boxes {block boxes clearance skip} {
+  set bin 2000
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box xl yl xh yh
+    set box [list [expr {$xl - $clearance}] [expr {$yl - $clearance}] \
+               [expr {$xh + $clearance}] [expr {$yh + $clearance}]]
+    lassign $box xl yl xh yh
+    for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
+      for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
+        dict lappend grid $bx,$by $box
+      }
+    }
+  }
+  set crossing {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set prev {}
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      set layer [$decoder getLayer]
+      set level [expr {$layer eq "NULL" ? 99 : [$layer getRoutingLevel]}]
+      set rects {}
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {$level <= 2} {
+          if {$prev ne ""} {
+            lassign $prev px py
+            lappend rects [list [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]]
+          } else {
+            lappend rects [list $x $y $x $y]
+          }
+        }
+        set prev [list $x $y]
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        if {$level <= 2 && $prev ne ""} {
+          lassign $prev x y
+          lappend rects [list $x $y $x $y]
+        }
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        # a patch, whose offsets the Tcl binding does not return, is taken
+        # as the point it hangs on, grown by the clearance
+        if {$level <= 2 && $prev ne ""} {
+          lassign $prev x y
+          lappend rects [list [expr {$x - $clearance}] [expr {$y - $clearance}] \
+                           [expr {$x + $clearance}] [expr {$y + $clearance}]]
+        }
+      } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+                || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set prev {}
+      }
+      foreach rect $rects {
+        lassign $rect rxl ryl rxh ryh
+        for {set bx [expr {$rxl / $bin}]} {$bx <= $rxh / $bin && !$hit} {incr bx} {
+          for {set by [expr {$ryl / $bin}]} {$by <= $ryh / $bin && !$hit} {incr by} {
+            if {![dict exists $grid $bx,$by]} {
+              continue
+            }
+            foreach box [dict get $grid $bx,$by] {
+              lassign $box xl yl xh yh
+              if {$rxl <= $xh && $rxh >= $xl && $ryl <= $yh && $ryh >= $yl} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend crossing [$net getName]
+    }
+  }
+  return $crossing
+}
+
+set changed_boxes {}
+dict for {name state} $insts_after {
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} {
+    continue
+  }
+  set box [[$block findInst $name] getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set crossing [nets_crossing_boxes $block $changed_boxes \
+  [expr {round($eco_cell_clearance_um * [$block getDbUnitsPerMicron])}] $touched]
+foreach name $crossing {
+  dict set touched $name 1
+}
+puts "eco: [llength $crossing] more nets have wires across those cells on M1 or M2"
+
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
