@@ -6,7 +6,7 @@ OPENROAD_ROUTE := openroad -exit -no_init -threads 8
 OPENROAD_DETAIL_ROUTE := openroad -exit -no_init -threads 10
 BACKEND_COMMON := $(STAGE_COMMON) flow/scripts/backend.tcl
 
-.PHONY: stitch cts grt route eco final gds
+.PHONY: stitch cts grt route eco_repair eco final gds
 
 stitch: place
 	$(call stage,$(BUILD_DIR)/4_1_stitch.odb,$(BACKEND_COMMON) flow/scripts/stitch.tcl $(DESIGN_DIR)/stitch.tcl $(BUILD_DIR)/3_place.odb,$(call timed,4_1_stitch) $(OPENROAD) flow/scripts/stitch.tcl 2>&1 | tee $(LOG_DIR)/4_1_stitch.log)
@@ -21,9 +21,13 @@ route: grt
 	$(call stage,$(BUILD_DIR)/5_route.odb,$(BACKEND_COMMON) flow/scripts/detail_route.tcl $(DESIGN_DIR)/route.tcl $(BUILD_DIR)/5_1_grt.odb,$(call timed,5_2_route) $(OPENROAD_DETAIL_ROUTE) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log)
 
 # Timing, hold and electrical ECO on the routed database, which the final
-# stage reads. FINAL_SOURCE=5_route leaves it out.
-eco: route
-	$(call stage,$(BUILD_DIR)/5_3_eco.odb,$(BACKEND_COMMON) flow/scripts/eco.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/eco.tcl $(BUILD_DIR)/5_route.odb,$(call timed,5_3_eco) $(OPENROAD_ROUTE) flow/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log)
+# stage reads: the repair, then the detailed route of what it opened, in a
+# session of its own. FINAL_SOURCE=5_route leaves it out.
+eco_repair: route
+	$(call stage,$(BUILD_DIR)/5_3_eco_repair.odb,$(BACKEND_COMMON) flow/scripts/eco.tcl $(DESIGN_DIR)/route.tcl $(DESIGN_DIR)/eco.tcl $(BUILD_DIR)/5_route.odb,$(call timed,5_3_eco_repair) $(OPENROAD_ROUTE) flow/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_repair.log)
+
+eco: eco_repair
+	$(call stage,$(BUILD_DIR)/5_3_eco.odb,$(BACKEND_COMMON) flow/scripts/eco_route.tcl $(DESIGN_DIR)/route.tcl $(BUILD_DIR)/5_3_eco_repair.odb,$(call timed,5_3_eco) $(OPENROAD_DETAIL_ROUTE) flow/scripts/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log)
 
 FINAL_SOURCE ?= 5_3_eco
 export FINAL_SOURCE

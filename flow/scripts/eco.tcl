@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 # Timing ECO on the routed database: repair against the extracted wires,
-# move only the new and resized cells, and route again only the nets whose
-# pins changed or moved. Reads 5_route, writes 5_3_eco.
+# move only the new and resized cells, and take the wires off the nets whose
+# pins changed or moved and off those that cross a changed cell. Reads
+# 5_route, writes 5_3_eco_repair, which flow/scripts/eco_route.tcl routes.
 
 set ::clock_tree_built 1
 load_stage 5_route
@@ -234,46 +235,10 @@ puts "eco: $changed_insts instances new, resized or moved; [dict size $touched] 
 global_route -end_incremental
 check_supplies eco
 
-# The router can stop with DRT-1231 on a pin of a net that kept its wires,
-# when a new or moved cell beside it took its access. That net loses its
-# wires too and the route starts again, a few times at most.
-set violations_report [file join $report_dir 5_3_eco_drc.rpt]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set routed [catch {detailed_route -output_drc $violations_report -droute_end_iter $route_end_iteration \
-                       -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$routed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} "$message\n$route_log" -> pin_name]} {
-    fail "eco: detailed route stopped: $message"
-  }
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    fail "eco: detailed route stopped on $pin_name, whose instance is not in the block"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    fail "eco: detailed route stopped on $pin_name, whose net has no wires to remove"
-  }
-  puts "eco: $pin_name has no access point, [$net getName] loses its wires and the route starts again"
-  odb::dbWire_destroy [$net getWire]
-}
-set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-if {[llength $counts] == 0} {
-  fail "detailed route printed no violation count (DRT-0199)"
-}
-set markers [lindex $counts end]
-puts "eco: detailed route ends with $markers violations"
-save_stage 5_3_eco
-
-extract_routed_parasitics [file join $build_dir 5_3_eco.spef]
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir 5_3_eco.spef]
-}
-report_corner_timing 5_3_eco
-report_stage_timing 5_3_eco 50
-report_cells 5_3_eco
+# The repaired database is routed in a session of its own
+# (flow/scripts/eco_route.tcl): eco-3's router, started in this session
+# beside the extracted parasitics of both corners, held 39.8 GB at 10% of its
+# first iteration, where a session that read only the database held 18 to
+# 19 GB (runs/eco-probe.rst).
+save_stage 5_3_eco_repair
+report_corner_timing 5_3_eco_repair
