@@ -355,7 +355,9 @@ has not ended says so.
        macro edge that holds signal pins, 508 stacks, and checks the grid
        after it.
      - route-6 (2 router violations left, at the stacks of the next strap
-       5.4 um inside u_committed's pin edge; LVS trace clean)
+       5.4 um inside u_committed's pin edge; LVS trace clean). Commit
+       0c5faa3 widens the keep-out to 6.5 um on the checkpoint pair (630
+       stacks removed, grid check passes in grt-15); not yet routed
    * - 34
      - Route-4's worst setup path ran from the entry's channel through the
        48-to-1 select of the 16-bit count, its decrement and its broadcast
@@ -372,4 +374,49 @@ has not ended says so.
      - moderate
      - The ECO stage removes that net's wires and routes again, up to
        three times.
-     - not yet met: eco-2 stopped in its router's first iteration
+     - not yet met: eco-2 stopped in its router's first iteration; two
+       probes on route-6's database stopped on such a pin of an untouched
+       net (runs/eco-probe.rst)
+   * - 36
+     - Eco-2's router counted two million violations in its first
+       iteration and outgrew the machine's memory. Wires of untouched nets
+       stayed over the cells that the repair added or resized, and the
+       router ran in the repair's session beside both corners' parasitics
+       (39.8 GB at 10% of its first iteration in eco-3, against 18 to 19 GB
+       in a session that read only the database).
+     - serious
+     - The ECO removes the wires of every net with a shape on M1 or M2
+       within 0.1 um of a changed cell, and routes in a session of its own
+       (5_3_eco_repair, then 5_3_eco).
+     - not met: eco-3 on route-6's database (runs/eco-probe.rst) counted
+       1,951,422 violations at 30% of the first iteration, as eco-2 did, and
+       was stopped; the session of its own held 23.3 GB at 10% and 44.6 GB
+       at 30%
+   * - 37
+     - Every scan flop stayed the x1 cell of the primary flavour, since the
+       don't-use list that keeps them out of mapping also kept repair from
+       sizing them.
+     - moderate
+     - The set-up lists the SDFH sizes of every flavour, which the repair
+       steps may use after the scan swap; global placement keeps them at
+       their size, since it took four times as long otherwise.
+     - grt-15 in runs/grt-16.rst
+   * - 38
+     - 297 of route-6's 612 failing endpoints ran from the head count
+       beat's channel through rru_ckpt's 48-to-1 selects of the channel
+       state, its arm decision and the decision's broadcast into the
+       channel table (-35.3 ps at SS).
+     - serious
+     - Each channel of rru_rewind decides the arm from its own state.
+     - tests/ckpt_equiv; bench, coverage and mutants through signoff;
+       grt-16 in runs/grt-16.rst
+   * - 39
+     - The core reset register reached the token search at its first
+       level, behind a 400 ps buffer chain across the die, and ended the
+       worst path of route-6 at sign-off (-36.7 ps) and of grt-15 (+0.7 ps
+       at global route).
+     - moderate
+     - The reset selects last, between the search over the running maps and
+       the search over the maps as a reset cycle leaves them.
+     - tests/ckpt_equiv; bench, coverage and mutants through signoff; not
+       yet taken through layout

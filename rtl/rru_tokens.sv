@@ -126,22 +126,6 @@ module rru_tokens #(
     end
   end
 
-  // the allocation is the late output of R1, so both candidates for the next
-  // free token are found from early signals and the allocation only selects
-  assign free_base = ~(live_next | outstanding_next);
-  assign first_if_idle = first_set(free_base);
-  assign first_if_alloc = first_set(free_base & ~first_onehot);
-
-  always_ff @(posedge clk) begin
-    if (alloc && rst_n) begin
-      first_valid <= first_if_alloc[8];
-      first_token <= first_if_alloc[7:0];
-    end else begin
-      first_valid <= first_if_idle[8];
-      first_token <= first_if_idle[7:0];
-    end
-  end
-
   always_ff @(posedge clk) begin
     live <= live_next;
     if (alloc && rst_n) begin
@@ -508,6 +492,55 @@ module rru_tokens #(
 
   assign free_now = rst_n && retire_state == RETIRE_DECIDE;
   assign free_now_token = retire_hold_token;
+
+  // the allocation is the late output of R1, so both candidates for the next
+  // free token are found from early signals and the allocation only selects
+  //
+  // The core reset selects last, between the search over the maps as they
+  // run and the search over the maps as a reset cycle leaves them: the reset
+  // register's fanout reached the token search first and ended the worst
+  // paths of route-6 at sign-off (-36.7 ps) and of grt-15 (+0.7 ps).
+  logic [255:0] live_run;
+  logic [255:0] outstanding_run;
+  logic [255:0] outstanding_reset;
+  logic [8:0]   first_if_reset;
+
+  always_comb begin
+    live_run = live;
+    if (retire_state == RETIRE_DECIDE) begin
+      live_run[free_now_token] = 1'b0;
+    end
+    outstanding_run = outstanding;
+    outstanding_reset = outstanding;
+    if (retire_state == RETIRE_CHECK && rsp_count != '0 && !head_rsp_bad) begin
+      outstanding_run[clear_token] = 1'b0;
+    end
+    if (rsp_count != '0 && !head_rsp_bad) begin
+      outstanding_reset[clear_token] = 1'b0;
+    end
+    if (sent_valid) begin
+      outstanding_run[sent_token] = 1'b1;
+      outstanding_reset[sent_token] = 1'b1;
+    end
+  end
+
+  assign free_base = ~(live_run | outstanding_run);
+  assign first_if_idle = first_set(free_base);
+  assign first_if_alloc = first_set(free_base & ~first_onehot);
+  assign first_if_reset = both_rst_n ? first_set(~outstanding_reset) : {1'b1, 8'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= first_if_reset[8];
+      first_token <= first_if_reset[7:0];
+    end else if (alloc) begin
+      first_valid <= first_if_alloc[8];
+      first_token <= first_if_alloc[7:0];
+    end else begin
+      first_valid <= first_if_idle[8];
+      first_token <= first_if_idle[7:0];
+    end
+  end
 
   assign record_channel_valid = record_channel < 7'(NUM_CHANNELS);
   assign current_epoch = channel_epochs[record_channel[5:0]*4 +: 4];

@@ -72,7 +72,37 @@ What they show:
   reports as shorts. This is the cause to test first; the probes do not
   prove it.
 
-Not run: a probe with the repaired cells in place, and any probe to the end
-of iteration 0, since each would take the memory of a full route for half
-an hour. The ECO stage (flow/scripts/eco.tcl) stays unmet; doc/design_review.rst
-lists it.
+eco-3: the crossing wires removed, the route in a session of its own
+--------------------------------------------------------------------
+
+Commits 4dbab09 and 2ba9197 take the wires off every net with a point,
+segment, via or patch on M1 or M2 within 0.1 um of a changed cell, and
+route the repaired database in a session that reads only it
+(flow/scripts/eco_route.tcl). Eco-3 ran them on route-6's 5_route.odb in a
+folder of its own (build set-up of 2ba9197, so the scan flops could be
+sized), with the stage scripts called as ``make`` calls them.
+
+.. code-block:: text
+
+   before repair   core_clk setup -36.7 ps at SS (612 failing), hold -2.2 ps at FF
+   repair          289 resized (264 flavour swaps, 25 up), 9 pin swaps, 1 clone,
+                   10 hold buffers; 369 s, 5.7 GB
+   estimate after  setup -0.3 ps (1 failing), hold +5.1 ps
+   eco: 1152 more nets have wires across those cells on M1 or M2
+   eco: 292 instances new, resized or moved; 1972 nets touched, 1960 of them lost their wires
+   route session   1,439,775 guides; track assignment 626,917 / 488,769 wires
+       Completing 10% with 0 violations.   elapsed 00:02:13, memory = 23344.46 (MB)
+       Completing 20% with 0 violations.   elapsed 00:05:41, memory = 42730.24 (MB)
+       Completing 30% with 1951422 violations.   elapsed 00:09:09, memory = 44602.72 (MB)
+
+It was stopped there, with the machine's memory used up. The crossing
+wires were not the cause: the count is that of eco-2. The route session
+started lower than eco-2's (23.3 against 39.8 GB at 10%) but reached the
+same size by 20%. What remains common to eco-2 and eco-3, and not to the
+probes that stopped before 30%, is track assignment of every routed net
+(the guides of all nets stay) together with repaired cells; the next probe
+is the route with guides only on the opened nets and DRT-1231 handled on
+the untouched nets around them.
+
+Not run: any probe to the end of iteration 0. The ECO stage stays unmet;
+doc/design_review.rst lists it.

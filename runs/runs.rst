@@ -511,3 +511,39 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - n/a
      - n/a
      - route-6.rst
+   * - grt-15
+     - 0c5faa3 on route-6's synthesis
+     - floorplan to global route: scan flop sizes, 6.5 um keep-out on the
+       checkpoint pair
+     - +72.0 / +57.4 / +0.7 (-65.4 before repair)
+     - 0 / 0 / 0
+     - n/a / +4.9 / +9.1
+     - 0
+     - n/a
+     - 19,182.6
+     - 118,669
+     - grt-16.rst
+   * - grt-16
+     - 0c5faa3 with the RTL of 29e5ab2 (synth-10)
+     - synthesis to global route: as grt-15, and each channel decides the
+       arm
+     - GRT16_ROW_WNS
+     - GRT16_ROW_TNS
+     - GRT16_ROW_HOLD
+     - GRT16_ROW_OVF
+     - n/a
+     - GRT16_ROW_AREA
+     - GRT16_ROW_CELLS
+     - grt-16.rst
+   * - eco-3
+     - 2ba9197 on route-6's database
+     - ECO repair, crossing wires removed, detailed route in a session of
+       its own; stopped at 30% of the first iteration
+     - -0.3 on the estimate (-36.7 before)
+     - -0.3 on the estimate
+     - +5.1 on the estimate
+     - n/a
+     - 1,951,422 reported at 30% of the first iteration
+     - n/a
+     - n/a
+     - eco-probe.rst

@@ -82,6 +82,25 @@ call from a clean checkout. Commit 93e8789
 (tree buffers moved toward loads across a macro, for the port skew) came
 after it and has run only through the clock tree (cts-10).
 
+The seventh pass (runs/grt-16.rst, runs/eco-probe.rst) works on route-6's
+failing paths and on the ECO. An STA of route-6's final database puts 297
+of its 612 failing endpoints behind the head count beat's channel and its
+48-to-1 selects in rru_ckpt, and the worst one behind the core reset's
+fanout into the token search. The repair steps may now size the scan flops
+(commit 0c5faa3), which were all x1 cells of the primary flavour, and the
+stack keep-out on the checkpoint pair is 6.5 um. With the tree-buffer move,
+grt-15 (0c5faa3) reached +72.0 ps after placement, +57.4 ps after the tree
+and +0.7 ps at global route after repair (-65.4 ps before), on route-6's
+netlist; route-6 had +66.3, +30.6 and -20.0 ps. Commit 29e5ab2 lets each
+channel decide the arm from its own state, and grt-16 reached +75.0 ps
+after placement; its tree and global route had not finished when these
+figures were taken. Neither run has been routed. The ECO stage now takes
+the wires off nets that cross a changed cell and routes in a session of its
+own; on route-6's database (eco-3) its repair reached -0.3 ps on its
+estimate, but its router again counted about two million violations at 30%
+of its first iteration and was stopped at the machine's memory, so the ECO
+is still unmet.
+
 RTL freeze
 ----------
 
@@ -91,7 +110,7 @@ its scan flop's size) and 7,393.6 um2 of macros (run synth-3). At 52%
 utilization and 1.5 wide by 1 high this fixes the core at 259.524 x 172.260 um
 and the die at 261.684 x 174.420 um, which designs/rru/floorplan.tcl now sets.
 A later RTL change needs a reason from a report, a review or a failing test.
-Four have been made:
+The changes made since:
 
 - The comparison of the cts-3 netlist with the RTL failed because synthesis
   replaced registers that always load 1 by constants, so commit 88a2a74
@@ -131,6 +150,16 @@ Four have been made:
   equivalent to the one before (tests/ckpt_equiv/run.sh, 660 s, its control
   unproven), and bench, coverage and mutants pass on it. Its netlist has
   97,412 cells and 14,214.8 um2 of cells (run synth-10).
+- In grt-15 the core reset register ended the worst paths at global route
+  (+0.7 ps) through the token search, as it ended route-6's at sign-off
+  (-36.7 ps). The token record now selects by the core reset last, between
+  the search over the running maps and a second search over the maps as a
+  reset cycle leaves them. rru_tokens is proved equivalent to the one
+  before, with every register cut, by tests/tokens_equiv/run.sh (5 s; its
+  control, a full reset that leaves token 1 first, fails by a
+  counterexample); tests/ckpt_equiv on rru_control ran past its 2,400 s
+  limit and is not counted. Bench, coverage and mutants pass on it. It has
+  not yet been synthesized or laid out.
 
 The testbench has been extended since the freeze without touching rtl/.
 
@@ -217,8 +246,13 @@ latest routed block:
 - The ECO stage is part of `make signoff` from commit bf7f758. Eco-1 ran out
   of memory beside the sign-off run. Eco-2, alone, repaired setup to -9.1 ps
   on its estimate, and its detailed route then reported two million
-  violations and outgrew the machine's memory, so it was stopped. It has not
-  yet run to its end.
+  violations and outgrew the machine's memory, so it was stopped. Eco-3
+  (runs/eco-probe.rst), with the crossing wires removed and the route in a
+  session of its own, repaired to -0.3 ps on its estimate and met the same
+  two million violations at 30% of the router's first iteration. Probes
+  show that the router assigns tracks to every net with a guide, routed or
+  not, and stops with DRT-1231 on an untouched net when the routed nets
+  lose their guides. It has not yet run to its end.
 
 Known weaknesses
 ----------------
@@ -232,10 +266,17 @@ Known weaknesses
 - A restore waits behind the restores and commits of other channels, so
   during a burst of misses a CKPT read of W can return the value before the
   restore for more than 64 cycles after the miss.
-- Four mutants survive the bench, and none can be caught by it
-  (`tests/mutants/run.sh`, SymbiYosys k-induction from a start with every flop
-  at zero, 48 channels). In the draw of commit 234a081 the survivors are 24,
-  96 and 99, the same edits as 25, 94 and 97 of the frozen RTL's draw, under
+- Mutants survive the bench. The draw changes with the RTL: in the draw of
+  the current RTL (sign-off's mutants check on the working tree of this
+  pass) the survivors are 4, 24, 99, 101, 106 and 110. Mutant 4 sets one bit
+  of the new reset-cycle token map (outstanding_reset[39]) to 0: the bench
+  never resets the core alone while 40 tokens are outstanding. Mutants 106
+  and 110 fix one channel's commit decision (channels 28 and 19), and 101
+  is an edit of u_gate's departure queue; none of the three has a test or a
+  proof yet. Of the earlier draws' survivors (`tests/mutants/run.sh`,
+  SymbiYosys k-induction from a start with every flop at zero, 48
+  channels): in the draw of commit 234a081 the survivors were 24, 96 and
+  99, the same edits as 25, 94 and 97 of the frozen RTL's draw, under
   which names the proofs stand, and the edit of 107 is not drawn. Mutants 97 and 107
   are proved to change no output of rru_tokens. Mutants 25 and 94 change
   u_gate's dep_channel only while dep_commit is low, and every reader of
