@@ -88,6 +88,14 @@ stacks (5,040 vias and pads) and passes its check:
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
+grt-15 after global route, and its congestion map (the most used edges lie
+west of the middle, under and south of the checkpoint pair, as in grt-14;
+no edge overflows):
+
+.. image:: images/grt-15.png
+
+.. image:: images/grt-15_congestion.png
+
 grt-15's worst paths at global route after repair
 (reports/5_1_grt_timing.rpt):
 

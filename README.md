@@ -232,7 +232,8 @@ latest routed block:
   route-4: -140.2 ps) and hold by 2.2 ps at FF on one macro write-data pin
   (route-4: -7.5 ps). Global route loses 16.7 ps to extraction.
 - Stage gates: core_clk misses all four in route-6 (+66.3, +30.6, -20.0 and
-  -36.7 ps against 75, 60, 50 and 0 ps); the bands derived from the
+  -36.7 ps against 75, 60, 50 and 0 ps); grt-15 (0c5faa3, not routed)
+  reached +72.0, +57.4 and +0.7 ps on the first three; the bands derived from the
   measured losses (doc/plan.rst) are 240 ps after placement and 175 ps
   after the tree.
 - Electrical: route-6 has 98 pins over the 320 ps slew limit at SS (worst
@@ -331,7 +332,7 @@ Commands
 | `make signoff` | the flow to GDS, then `signoff run` (eight jobs) beside the views and the project's own checks; fails if any of them fails |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with pictures and timing reports in build/rru/reports/ |
 | `make stitch cts grt route final gds` | the back-end stages |
-| `make eco` | timing, hold and slew repair on the routed database, which the final stage reads; `FINAL_SOURCE=5_route` leaves it out |
+| `make eco` | timing, hold and slew repair on the routed database (`make eco_repair`, 5_3_eco_repair), then the detailed route of the nets it opened in a session of its own (5_3_eco), which the final stage reads; `FINAL_SOURCE=5_route` leaves it out |
 | `make views` | the hand-off views of the final database and their read-back (see doc/integration.rst) |
 | `make stage-gates final-checks correlation check-cases` | the project's own checks of the routed block, and their bad inputs |
 | `make fit-rc` | the layer RC fit to OpenRCX on the final database (flow/tech/layer_rc_fit.csv) |

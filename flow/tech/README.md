@@ -13,6 +13,7 @@ Both give identical files. Each generated file starts with a line naming the gen
 | `vt.tcl` | `vt_flavours` and `slvt_max_percent` for the flow's own stages |
 | `dont_use.txt` | patterns barred from mapping and repair, each group under a comment giving its reason |
 | `cells_allowed.txt` | every logic cell of the chosen flavours that no pattern bars, then the physical cells |
+| `scan_sizes.txt` | the SDFH scan flops of sizes x1 to x4 in every chosen flavour: barred from mapping by `dont_use.txt`, and freed for repair after the scan swap by `apply_dont_use` (flow/scripts/load.tcl), except in global placement |
 | `cts_buffers.txt` | clock tree buffers |
 | `hold_cells.txt` | cells for hold repair |
 | `macro_derate.tcl` | late and early cell derates of the SRAM macros by corner role |
