@@ -66,15 +66,15 @@ Setup slack on core_clk at SS (ps), the flow's own reports:
    * - global route, before / after repair (guard band 50)
      - -127.9 / -20.0
      - -65.4 / +0.7
-     - GRT16_GRT
+     - -72.2 / -13.3 (63 failing, TNS -375.9)
    * - overflow
      - none
      - none
-     - GRT16_OVF
+     - none
    * - cells and utilization after global route
      - 118,079, 59.3%
      - 118,669, 59.4%
-     - GRT16_CELLS
+     - 118,975, 59.6%
 
 The tree figures of grt-15 and grt-16 include the tree-buffer move of
 93e8789, which route-6 did not have. The power grid of both removes 630
@@ -96,6 +96,29 @@ no edge overflows):
 
 .. image:: images/grt-15_congestion.png
 
+Before repair at global route, grt-16 fails on 47 endpoints with a TNS of
+-1,091.5 ps, against 872 endpoints and -16,619.2 ps in grt-15: the paths
+from the beat's channel into the channel table are gone. Its worst paths now
+start at the COMMIT slot's channel in rru_ckpt and end in the discard
+queue, and repair at global route left them at -13.3 ps, below grt-15's
++0.7 ps (reports/5_1_grt_timing.rpt of grt-16):
+
+.. code-block:: text
+
+   slack  levels startpoint                                   endpoint
+   -13.3  29     u_control.u_ckpt.slot_channel[1]$_DFFE_PP_/QN u_control.u_ckpt.discard_queue[207]$_DFFE_PP_/D
+   -12.8  28     u_control.u_ckpt.slot_channel[1]$_DFFE_PP_/QN u_control.u_ckpt.discard_queue[93]$_DFFE_PP_/D
+   -12.5  28     u_control.u_ckpt.slot_channel[1]$_DFFE_PP_/QN u_control.u_ckpt.discard_queue[88]$_DFFE_PP_/D
+
+The launching register there is still SDFHx1 of the primary flavour. The
+same structure, a channel number decoded against every channel's queue
+entries, held route-6's second group (commit_clear_channel, 162 endpoints
+into discard_queue), and it is the next cause to take out. The tree of
+grt-16 also needed 4,507 hold buffers against grt-15's 1,432, most of them
+on scan paths (its hold repair stalled at -21.0 ps on
+u_gate.g0_data[380]/SI for over 3,000 moves before it ended at +0.3 ps at
+FF).
+
 grt-15's worst paths at global route after repair
 (reports/5_1_grt_timing.rpt):
 
@@ -110,7 +133,7 @@ grt-15's worst paths at global route after repair
    22.4   28     u_control.u_ckpt.push_channel[5]$_DFFE_PP_/QN u_control.u_ckpt.discard_queue[58]$_DFFE_PP_/D
 
 The reset register now ends the worst paths, through the token search;
-commit COMMIT_TOKENS moves the reset to the search's last select (proved
+commit 9eac367 moves the reset to the search's last select (proved
 equivalent, not yet taken through layout).
 
 Wall time
@@ -120,7 +143,9 @@ Global placement took 1,901 s (grt-15) and 1,863 s (grt-16) against 481 s
 in route-6. Both ran beside other jobs, which accounts for part of it; the
 only change that reaches the stage is the scan flop sizes in its
 timing-driven passes, so commit 2ba9197 keeps them at their size in global
-placement. Its effect is not yet measured. The tree took 2,513 s in grt-15
+placement. The CI check of commit 9eac367, whose global placement keeps
+them, ran that stage in 374 s alone on the machine's other jobs' spare
+cores; no flow run has yet measured it. The tree took 2,513 s in grt-15
 (route-6: 1,315 s) and global route 2,179 s (route-6: 2,600 s).
 
 Not run: detailed routing of either, so the wider keep-out has not yet been

@@ -527,13 +527,13 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 0c5faa3 with the RTL of 29e5ab2 (synth-10)
      - synthesis to global route: as grt-15, and each channel decides the
        arm
-     - GRT16_ROW_WNS
-     - GRT16_ROW_TNS
-     - GRT16_ROW_HOLD
-     - GRT16_ROW_OVF
+     - +75.0 / +45.4 / -13.3 (-72.2 before repair)
+     - 0 / 0 / -375.9
+     - n/a / +0.3 / +9.4
+     - 0
      - n/a
-     - GRT16_ROW_AREA
-     - GRT16_ROW_CELLS
+     - 19,247.7
+     - 118,975
      - grt-16.rst
    * - eco-3
      - 2ba9197 on route-6's database

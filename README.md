@@ -92,9 +92,13 @@ stack keep-out on the checkpoint pair is 6.5 um. With the tree-buffer move,
 grt-15 (0c5faa3) reached +72.0 ps after placement, +57.4 ps after the tree
 and +0.7 ps at global route after repair (-65.4 ps before), on route-6's
 netlist; route-6 had +66.3, +30.6 and -20.0 ps. Commit 29e5ab2 lets each
-channel decide the arm from its own state, and grt-16 reached +75.0 ps
-after placement; its tree and global route had not finished when these
-figures were taken. Neither run has been routed. The ECO stage now takes
+channel decide the arm from its own state: grt-16 reached +75.0 ps after
+placement and +45.4 ps after the tree, and at global route it failed 47
+endpoints before repair (TNS -1.1 ns, against 872 and -16.6 ns in grt-15),
+but repair left -13.3 ps on the next group, from the COMMIT slot's channel
+into the discard queue. Commit 9eac367 moves the core reset to the last
+select of the free-token search, proved equivalent but not yet laid out.
+Neither run has been routed. The ECO stage now takes
 the wires off nets that cross a changed cell and routes in a session of its
 own; on route-6's database (eco-3) its repair reached -0.3 ps on its
 estimate, but its router again counted about two million violations at 30%
