@@ -234,8 +234,8 @@ Channel command (``rw_cmd``):
    * - 8:2
      - channel
    * - 12:9
-     - epoch: the new epoch for REWIND, the channel's epoch otherwise, 0 for a
-       reset ABORT
+     - epoch: the new epoch for REWIND, the channel's epoch when the command
+       is presented otherwise, 0 for ABORT cause 1 and for a reset ABORT
    * - 20:13
      - token (REWIND, RESUME and ABORT cause 0 or 4), else 0
    * - 23:21
@@ -285,9 +285,10 @@ channel and epoch.
    * - open channel, epoch other than the channel's
      - dropped, STALE_UPDATES counts it; a partial burst of that channel is
        discarded with it
-   * - count field accepted in the cycle in which a lookup result decides a
-       miss of its channel
-     - checked against the new epoch, so dropped as above
+   * - count field accepted at or after the edge at which a miss result of its
+       channel is accepted
+     - checked against the new epoch, so one with the old epoch is dropped as
+       above. One accepted earlier is applied, and the miss then clears it
    * - channel or epoch other than the staging tag, partial burst held
      - the partial burst is discarded (STALE_UPDATES counts it) and the beat
        starts a new one
@@ -306,6 +307,12 @@ channel and epoch.
        pushed to the channel's undo stack
    * - count field while something is armed or a commit is pending
      - the burst is dropped, PROTOCOL_ERRORS counts it
+
+The first row that matches a beat decides it. A beat that starts a new burst
+under the fourth row is then decided by the rows below it. So a beat out of
+range leaves a partial burst of another channel held, and a stale beat discards
+only its own channel's partial burst, which STALE_UPDATES counts once with the
+beat.
 
 The epoch is checked again when the arm is applied, so a burst cut off by a
 rewind never reaches W. An arm's counts and the opening of a channel take
@@ -380,20 +387,23 @@ Miss. With the channel's current epoch and a current count:
 
 - the epoch advances and the channel waits;
 - a free token is taken for the page request, which carries the write's page
-  number, PASID and channel; if no token is free, REWIND carries token 0 and
-  ABORT cause 4 follows in place of a page request;
-- REWIND is presented on ``rw_cmd`` at most 8 cycles after the result's
-  acceptance (5 in this design), and never waits for the other commands or for
-  the transaction layer;
+  number, PASID and channel; if no token is free, REWIND carries token 0,
+  ABORT cause 4 follows in place of a page request, and waiting stays clear;
+- ``rw_cmd_valid`` is high for REWIND just before the fifth rising edge after
+  the edge at which the result is accepted (at most the eighth), and REWIND
+  never waits for the other commands or for the transaction layer;
 - the rewind point is C, or W when a commit of the channel is pending; the
   pending commit is completed first, and the REWIND then has bit 21 set and no
   COMMIT follows for it;
 - W is restored to the rewind point, the armed count and the history are
   cleared, and the remaining count is reloaded from the rewind point's count
-  field;
+  field. CHANNEL bits 6 and 23:8 and CKPT W of the channel may show their
+  values from before the miss until the restore ends, within 2,000 cycles;
 - the page request is queued; requests leave in the order of their misses;
-- the write's header and token join the dropped-header FIFO when the write
-  leaves the buffer, and MISSES counts it.
+- MISSES counts the miss when it is decided. The write's header and token
+  join the dropped-header FIFO when it leaves the buffer, after every write
+  accepted before it has left. A hit leaves the buffer when it moves into the
+  output stage, which holds two writes.
 
 Retire. A group response whose index has bit 8 set, or names a token with no
 request outstanding, is dropped and RSP_DROPS counts it. Otherwise the token's
@@ -405,8 +415,9 @@ response that retired its token, whatever responses arrive before the ABORT is
 presented. After ABORT cause 0 or 4 the channel stays open at its rewind point.
 
 A page request is outstanding from the transfer of its second beat. An arm whose
-count beat is applied in the same cycle as a result that brings the channel's
-count to zero is applied first, so the result finds the new armed count.
+count beat is accepted at or before the edge at which a result that brings its
+channel's count to zero is accepted is applied first. One accepted later finds
+no current count.
 
 Commands. REWIND is presented in the cycle that its pipeline sets. The other
 commands queue, at most one of each kind for each channel, and are presented in
@@ -420,7 +431,9 @@ Invalidation drain. While ``tc_drain_req`` is high the unit raises
 ``tc_drain_ack`` once every write whose lookup result was accepted before the
 cycle in which ``tc_drain_req`` rose has left or has been discarded. The ack
 stays high until ``tc_drain_req`` falls and falls in the next cycle. The endpoint
-raises the request again only after the ack has fallen.
+raises the request again only after the ack has fallen. No time bound is given
+for the ack, because the writes that it waits for leave only as
+``tl_wr_ready`` allows.
 
 Read-return bus
 ---------------
@@ -438,7 +451,9 @@ The register port is a four-phase handshake on ``reg_clk``. The requester drives
 them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The
 requester then lowers ``reg_req``, and the unit lowers ``reg_ack``. ``reg_addr`` is a
 word address. Unmapped addresses read 0 and ignore writes. A write takes effect at
-some time between the rise of ``reg_req`` and the rise of ``reg_ack``.
+some time between the rise of ``reg_req`` and the rise of ``reg_ack``. No time
+bound is given for an access, because a CKPT read waits for a spare cycle of the
+checkpoint macros and an access that meets a core reset completes after it.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +470,10 @@ some time between the rise of ``reg_req`` and the rise of ``reg_ack``.
      - STATUS
      - RO
      - bit 0 accepting (drain and reset aborts done); bits 2:0 of 15:8 dropped
-       FIFO occupancy; bits 24:16 tokens allocated
+       FIFO occupancy; bits 24:16 tokens taken by misses and not yet freed. A
+       token is freed after its group response is accepted and before its
+       RESUME or ABORT is presented. Tokens withheld across a core reset are not
+       counted
    * - 0x0002
      - DROP_POP
      - WO
@@ -464,15 +482,19 @@ some time between the rise of ``reg_req`` and the rise of ``reg_ack``.
      - counters
      - RO
      - MISSES, COMMITS, CLOSED_ABORTS, PROTOCOL_ERRORS, RSP_DROPS, TAG_ERRORS,
-       STALE_UPDATES, WRITES_OUT; 16 bits each, wrapping, cleared by a core reset
+       STALE_UPDATES, WRITES_OUT; 16 bits each, wrapping, cleared by a core
+       reset. COMMITS counts COMMIT commands presented, so a commit completed
+       by a REWIND with bit 21 is not counted
    * - 0x0010 to 0x0013
      - DROP_HDR0 to 3
      - RO
-     - oldest dropped header, bits 31:0 to 127:96
+     - oldest dropped header, bits 31:0 to 127:96. They read 0 while the FIFO
+       is empty
    * - 0x0014
      - DROP_INFO
      - RO
-     - bits 7:0 its token, bit 8 the FIFO holds an entry
+     - bits 7:0 its token (0 when no token was free), bit 8 the FIFO holds an
+       entry. It reads 0 while the FIFO is empty
    * - 0x0100 + c
      - CHANNEL
      - RO
@@ -483,7 +505,8 @@ some time between the rise of ``reg_req`` and the rise of ``reg_ack``.
      - RO
      - field f of channel c's checkpoint: C for s = 0, W for s = 1
 
-The dropped-header FIFO holds the last four missed writes. When a fifth arrives
+DROP_POP, and CHANNEL and CKPT of channels at or above ``NUM_CHANNELS``, read
+0. The dropped-header FIFO holds the last four missed writes. When a fifth arrives
 the oldest is discarded. CKPT reads take the macros' spare cycles, so they wait
 behind the write path's accesses but always complete.
 
@@ -547,6 +570,9 @@ The testbench keeps these rules and checks the unit against them.
 - Writes and updates carry the channel's epoch.
 - After REWIND the channel stops, re-arms its next checkpoint with the new
   epoch, waits for RESUME or ABORT, and then reissues from the rewind point.
+  A COMMIT presented after a REWIND and before the RESUME or ABORT that follows
+  it is one that the REWIND passed. It names the rewind point, and the channel
+  takes no action on it.
 - After a reset ABORT the channel is closed and reopens with any epoch. It
   restarts at its last COMMIT, or at its last REWIND without bit 21 if that came
   later, because a write behind a REWIND with bit 21 may not have left before

@@ -82,7 +82,7 @@ only behind the wrappers.
 
 The units add up to about 44,500 cells before synthesis adds buffers, which on
 ASAP7 can add a fifth or more. About 150 cells depend on each channel.
-``NUM_CHANNELS`` is 64. The checkpoint macros hold one entry for each channel in
+``NUM_CHANNELS`` is 48. The checkpoint macros hold one entry for each channel in
 64 words. This memory set therefore serves 48 to 64 channels, and a larger count
 would need 128-word macros. The cell count of the first synthesis decides the
 channel count within that range.
@@ -177,21 +177,19 @@ edge at which the result is accepted into R0.
      - result in R0 at the east edge
    * - 1
      - R1 decision: epoch advanced, channel waiting, precomputed free token
-       taken, token record write issued
+       taken, token record write issued, rewind address of C, or of W when a
+       commit of the channel is pending, at the checkpoint macros
    * - 2
-     - the miss, in a register stage on its way west
+     - rewind read in the checkpoint macros
    * - 3
-     - rewind read of C, or of W when a commit of the channel is pending, in the
-       checkpoint macros
-   * - 4
      - field 0 and the count field, in the register below the macros
-   * - 5
+   * - 4
      - REWIND in the command register at the west edge, ``rw_cmd_valid`` high
 
-The unit presents REWIND 5 cycles after the result's acceptance, against the
-bound of 8 that the DMA cluster's squash window sets. The rewind read has the
-highest priority on the checkpoint macros and REWIND has the highest priority on
-the command port, and neither waits. The path needs no stall, because at most
+The DMA cluster samples REWIND at edge 5, 5 cycles after the result's
+acceptance, against the bound of 8 that the DMA cluster's squash window sets.
+The rewind read has the highest priority on the checkpoint macros and REWIND has
+the highest priority on the command port, and neither waits. The path needs no stall, because at most
 one miss a cycle can arrive and later writes of the rewound channel are squashed
 by epoch. The restore that follows (undo stack popped into W, or C copied to W
 when the channel is flagged, then the count reloaded) runs over later cycles
@@ -319,9 +317,9 @@ things follow.
   the reset, delivers at most one a cycle once ready rises, and may take its full
   10 cycles for the last of them, which gives 16 + 10 = 26 cycles.
 - ABORT cause 3 is presented for each channel in turn, one a cycle, which takes
-  64 cycles.
-- ``dma_wr_ready`` and ``ck_ready`` rise when both are done, about 64 cycles
-  after the synchronized reset ends.
+  ``NUM_CHANNELS`` cycles.
+- ``dma_wr_ready`` and ``ck_ready`` rise when both are done, 2 cycles after the
+  last reset ABORT.
 
 The record of outstanding page requests is cleared only while both resets are
 held. A register-port reset alone returns the front end to idle and the core
