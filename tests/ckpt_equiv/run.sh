@@ -5,17 +5,19 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/ckpt_equiv
 work=$(realpath -ms "${1:-$root/build/ckpt_equiv}")
 reference_commit=7b3fbfd
-rm -rf "$work/reference" "$work/control"
-mkdir -p "$work/reference" "$work/control"
+checked_commit=29e5ab2
+rm -rf "$work/reference" "$work/checked" "$work/control"
+mkdir -p "$work/reference" "$work/checked" "$work/control"
 cd "$root"
 
 git archive "$reference_commit" rtl | tar -x -C "$work/reference"
+git archive "$checked_commit" rtl | tar -x -C "$work/checked"
 
 # control: the bypass of the rewind read loaded one stage late
-cp -r rtl "$work/control"
+cp -r "$work/checked/rtl" "$work/control"
 sed -i 's/assign rewind_stage1 = miss_valid\[0\];/assign rewind_stage1 = miss_valid[1];/' \
   "$work/control/rtl/rru_rewind.sv"
-if cmp -s rtl/rru_rewind.sv "$work/control/rtl/rru_rewind.sv"; then
+if cmp -s "$work/checked/rtl/rru_rewind.sv" "$work/control/rtl/rru_rewind.sv"; then
   echo "control edit did not apply"
   exit 1
 fi
@@ -34,7 +36,7 @@ prove() {
   [ "$status" = "$expected" ] || failed=1
 }
 
-prove current rtl PASS
+prove current "$work/checked/rtl" PASS
 prove control "$work/control/rtl" FAIL
 # The control must fail for the planted reason: the late stage-1 read left
 # unproven, not a time-out or another signal.

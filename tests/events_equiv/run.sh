@@ -5,17 +5,19 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/events_equiv
 work=$(realpath -ms "${1:-$root/build/events_equiv}")
 reference_commit=bf7f758
-rm -rf "$work/reference" "$work/control"
-mkdir -p "$work/reference" "$work/control"
+checked_commit=9fdfc3d
+rm -rf "$work/reference" "$work/checked" "$work/control"
+mkdir -p "$work/reference" "$work/checked" "$work/control"
 cd "$root"
 
 git archive "$reference_commit" rtl | tar -x -C "$work/reference"
+git archive "$checked_commit" rtl | tar -x -C "$work/checked"
 
 # control: the miss pulse taken from the first stage, one cycle early
-cp -r rtl "$work/control"
+cp -r "$work/checked/rtl" "$work/control"
 sed -i 's/events\[CNT_MISSES\] = rewind_stage2;/events[CNT_MISSES] = rewind_stage1;/' \
   "$work/control/rtl/rru_control.sv"
-if cmp -s rtl/rru_control.sv "$work/control/rtl/rru_control.sv"; then
+if cmp -s "$work/checked/rtl/rru_control.sv" "$work/control/rtl/rru_control.sv"; then
   echo "control edit did not apply"
   exit 1
 fi
@@ -34,7 +36,7 @@ prove() {
   [ "$status" = "$expected" ] || failed=1
 }
 
-prove current rtl PASS
+prove current "$work/checked/rtl" PASS
 prove control "$work/control/rtl" FAIL
 # The control must fail for the planted reason: the event output left
 # unproven, not a time-out or another signal.

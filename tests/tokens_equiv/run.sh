@@ -5,14 +5,16 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/tokens_equiv
 work=$(realpath -ms "${1:-$root/build/tokens_equiv}")
 reference_commit=29e5ab2
+checked_commit=9eac367
 mkdir -p "$work"
 cd "$root"
 
 git show "$reference_commit:rtl/rru_tokens.sv" > "$work/reference_rru_tokens.sv"
+git show "$checked_commit:rtl/rru_tokens.sv" > "$work/checked_rru_tokens.sv"
 
 # control: a core-only reset that leaves token 1, not token 0, first
-sed 's/: {1.b1, 8.d0};/: {1'"'"'b1, 8'"'"'d1};/' rtl/rru_tokens.sv > "$work/control_rru_tokens.sv"
-if cmp -s rtl/rru_tokens.sv "$work/control_rru_tokens.sv"; then
+sed 's/: {1.b1, 8.d0};/: {1'"'"'b1, 8'"'"'d1};/' "$work/checked_rru_tokens.sv" > "$work/control_rru_tokens.sv"
+if cmp -s "$work/checked_rru_tokens.sv" "$work/control_rru_tokens.sv"; then
   echo "control edit did not apply"
   exit 1
 fi
@@ -31,7 +33,7 @@ prove() {
   [ "$status" = "$expected" ] || failed=1
 }
 
-prove current rtl/rru_tokens.sv PASS
+prove current "$work/checked_rru_tokens.sv" PASS
 prove control "$work/control_rru_tokens.sv" FAIL
 # The control must fail on the planted edit, by a counterexample in which a
 # core-only reset loads a different first token, not by a time-out.
