@@ -524,27 +524,35 @@ reset is held, every valid output of the core is low and every ready output is
 low. Until then at power-up the outputs are undefined and must be ignored. When it ends:
 
 - ``tc_rsp_ready`` and ``pr_rsp_ready`` are high from the first cycle, and results
-  are discarded for 26 cycles, the longest time in which the translation cache
-  can still answer lookups issued before the reset;
+  are discarded for 26 cycles, counted from the first cycle with
+  ``tc_rsp_ready`` high, the longest time in which the translation cache can
+  still answer lookups issued before the reset;
 - ABORT cause 3 with epoch 0 is presented for channels 0 to ``NUM_CHANNELS`` - 1,
   one a cycle in channel order, so that a channel that was waiting for RESUME
   learns that its state is lost;
-- ``dma_wr_ready`` and ``ck_ready`` rise only after both have ended, and STATUS
-  bit 0 is then set.
+- ``dma_wr_ready`` and ``ck_ready`` rise in the cycle in which the last reset
+  ABORT is presented, and STATUS bit 0 is set in the next cycle.
 
 Page requests stay outstanding across a core reset alone. A token whose request
 was outstanding at the reset is withheld from allocation until its response
-arrives, and that response is dropped silently without a command. A response
-accepted before the core reset reached the unit, while ``pr_rsp_ready`` was still
-high, ends its request in the same way. The record of
+arrives, and that response is dropped silently, without a command and without
+a count in RSP_DROPS. A response accepted before the core reset reached the
+unit, while ``pr_rsp_ready`` was still high, ends its request in the same way.
+A request whose first beat the host has taken, at the latest on the third
+rising edge after ``core_rst_n`` falls, is completed. Its second beat is
+presented from the first cycle after the reset, ahead of any other request,
+unless the host took it on the second or third edge. The request is outstanding
+from the transfer of its second beat, and its token is withheld in the same
+way. The record of
 outstanding requests is cleared only while both resets are held together, as at
 power-up. Both resets are held together only while the host holds no page request of
 the unit. Requests still queued at a core reset are discarded and their tokens
 freed.
 
-A write or checkpoint beat that is presented while the core is in reset is
-accepted once the port reopens, and is then handled as any other: a write of a
-closed channel draws ABORT cause 1, and a count beat opens its channel.
+A write or checkpoint beat held at its port across a core reset is accepted in
+the cycle in which the last reset ABORT is presented, and discarded with no
+effect, no count and no command. From the next cycle each port takes transfers
+as usual.
 
 A register access that meets a core reset completes after the reset ends. The
 core side clears its acknowledge and read data only while the request that it
@@ -573,6 +581,8 @@ The testbench keeps these rules and checks the unit against them.
   A COMMIT presented after a REWIND and before the RESUME or ABORT that follows
   it is one that the REWIND passed. It names the rewind point, and the channel
   takes no action on it.
+- After its reset ABORT a channel presents nothing new until the last reset
+  ABORT has been presented. A transfer that it still holds then is discarded.
 - After a reset ABORT the channel is closed and reopens with any epoch. It
   restarts at its last COMMIT, or at its last REWIND without bit 21 if that came
   later, because a write behind a REWIND with bit 21 may not have left before

@@ -318,8 +318,9 @@ things follow.
   10 cycles for the last of them, which gives 16 + 10 = 26 cycles.
 - ABORT cause 3 is presented for each channel in turn, one a cycle, which takes
   ``NUM_CHANNELS`` cycles.
-- ``dma_wr_ready`` and ``ck_ready`` rise when both are done, 2 cycles after the
-  last reset ABORT.
+- ``dma_wr_ready`` and ``ck_ready`` rise with the last reset ABORT. The
+  transfer taken at each port in that cycle was held across the reset and is
+  discarded, so the DMA cluster never has to withdraw a valid.
 
 The record of outstanding page requests is cleared only while both resets are
 held. A register-port reset alone returns the front end to idle and the core

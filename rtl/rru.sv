@@ -92,6 +92,7 @@ module rru #(
 
   // write path
   logic         accepting;
+  logic         sweep_last;
   logic         g1_valid;
   logic [6:0]   g1_channel;
   logic [3:0]   g1_epoch;
@@ -146,6 +147,7 @@ module rru #(
     .rst_n(core_rst_sync),
     .scan_en(scan_en),
     .accepting(accepting),
+    .sweep_last(sweep_last),
     .dma_wr_valid(dma_wr_valid),
     .dma_wr_ready(dma_wr_ready),
     .dma_wr_hdr(dma_wr_hdr),
@@ -224,6 +226,7 @@ module rru #(
     .both_rst_n(both_rst_n),
     .scan_en(scan_en),
     .accepting(accepting),
+    .sweep_last(sweep_last),
     .g1_valid(g1_valid),
     .g1_channel(g1_channel),
     .g1_epoch(g1_epoch),

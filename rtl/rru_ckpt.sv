@@ -7,6 +7,7 @@ module rru_ckpt
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      accepting,
+  input  logic                      sweep_last,
 
   // checkpoint update port
   input  logic                      ck_valid,
@@ -22,6 +23,7 @@ module rru_ckpt
   input  logic [NUM_CHANNELS-1:0]   channel_count_zero,
   input  logic [NUM_CHANNELS-1:0]   channel_armed_zero,
   input  logic [NUM_CHANNELS-1:0]   channel_commit_pending,
+  input  logic [NUM_CHANNELS-1:0]   channel_tail_pending,
 
   // arm, restore and commit updates
   output logic                      arm_apply,
@@ -38,6 +40,8 @@ module rru_ckpt
   output logic [5:0]                commit_clear_channel,
   output logic [NUM_CHANNELS-1:0]   restoring,
   output logic [NUM_CHANNELS-1:0]   commit_request,
+  output logic [NUM_CHANNELS-1:0]   commit_owed,
+  output logic [NUM_CHANNELS-1:0]   ignore_departure,
 
   // rewind read, with the first two stages of the miss pipeline
   input  logic                      rewind_valid,
@@ -136,8 +140,9 @@ module rru_ckpt
   logic [1:0]  beat_count_next;
   logic        beat_push;
   logic        beat_pop;
+  logic        drop_held;
 
-  assign beat_push = ck_valid && ck_ready;
+  assign beat_push = ck_valid && ck_ready && !drop_held;
   assign beat_count_next = beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
 
   always_ff @(posedge clk) begin
@@ -169,7 +174,6 @@ module rru_ckpt
 
   // per-channel store state
   logic [CH-1:0] flagged;
-  logic [CH-1:0] ignore_departure;
   logic [CH-1:0] restore_commit;
   logic [CH-1:0] head_valid;
   logic [CH-1:0][7:0] head;
@@ -360,12 +364,18 @@ module rru_ckpt
   assign port_waits = beat_push && ck_channel < 7'(CH)
                    && (restoring[port_index] || (ck_field == 3'(COUNT_FIELD) && commit_request[port_index]));
 
+  // the port opens while the last reset ABORT is presented, a cycle ahead of
+  // accepting, and drops the beat taken in that cycle, which was held across
+  // the core reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ck_ready <= 1'b0;
+      drop_held <= 1'b0;
     end else begin
-      ck_ready <= accepting && ready_count_next == {1'b0, beat_push}
+      ck_ready <= (accepting || sweep_last || drop_held)
+               && ready_count_next == {1'b0, beat_push}
                && !lock_next && !port_count && !port_waits;
+      drop_held <= sweep_last;
     end
   end
 
@@ -567,6 +577,12 @@ module rru_ckpt
       arm_engine_opening <= arm_open_kind;
       arm_writes_committed <= !arm_normal_kind;
       arm_capture <= (arm_normal_kind && capture_room) ? arm_mask : 8'd0;
+    end else if (arm_state == ARM_READ
+                 && (channel_commit_pending[arm_engine_channel] || commit_request[arm_engine_channel])) begin
+      // the channel table holds back an arm that finds no count while the
+      // last write of its channel is still in the unit, and shows it as a
+      // pending commit from the next cycle, so C is left to the commit copy
+      arm_writes_committed <= 1'b0;
     end
   end
 
@@ -935,12 +951,16 @@ module rru_ckpt
   end
 
   // per-channel flags
+  logic [CH-1:0] commit_departure;
+
   for (genvar c = 0; c < CH; c++) begin : g_flags
     logic done_here;
     logic start_here;
     logic departure_here;
     logic rewind_here;
     logic arm_here;
+    logic absorb_here;
+    logic [4:0] ignore_count;
 
     assign done_here = channel_done[c];
     assign start_here = (start_restore || start_commit) && start_channel == 6'(c);
@@ -948,6 +968,17 @@ module rru_ckpt
     assign arm_here = arm_now && beat_index == 6'(c);
 
     assign rewind_here = rewind_valid && rewind_channel == 6'(c);
+    assign absorb_here = rewind_here && rewind_commit;
+    assign ignore_departure[c] = ignore_count != 5'd0;
+
+    // every last write of a descriptor is marked, and its departure commits
+    // only when a commit waits for it
+    assign commit_departure[c] = departure_here && !ignore_departure[c] && !absorb_here
+                              && (channel_commit_pending[c]
+                                  || (arm_here && arm_no_count_kind && channel_tail_pending[c]));
+
+    assign commit_owed[c] = commit_request[c]
+                         || (arm_busy && arm_writes_committed && arm_engine_channel == 6'(c));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -955,7 +986,7 @@ module rru_ckpt
         restore_commit[c] <= 1'b0;
         flagged[c] <= 1'b0;
         commit_request[c] <= 1'b0;
-        ignore_departure[c] <= 1'b0;
+        ignore_count <= '0;
         head_valid[c] <= 1'b0;
       end else begin
         if (rewind_here) begin
@@ -973,14 +1004,15 @@ module rru_ckpt
         end
 
         // a miss that finds the commit pending takes it into its restore, so
-        // the later departure of the commit's write is dropped
-        if (rewind_here && rewind_commit) begin
-          ignore_departure[c] <= !departure_here;
-        end else if (departure_here) begin
-          ignore_departure[c] <= 1'b0;
+        // the later departure of the commit's write is dropped. Several such
+        // writes can wait behind a stalled transaction layer.
+        if (absorb_here && !departure_here) begin
+          ignore_count <= ignore_count + 5'd1;
+        end else if (departure_here && ignore_departure[c] && !absorb_here) begin
+          ignore_count <= ignore_count - 5'd1;
         end
 
-        if (departure_here && !ignore_departure[c] && !(rewind_here && rewind_commit)) begin
+        if (commit_departure[c]) begin
           commit_request[c] <= 1'b1;
         end else if (done_here) begin
           commit_request[c] <= 1'b0;
@@ -1004,8 +1036,7 @@ module rru_ckpt
   always_ff @(posedge clk) begin
     assert (!checks_on || !arm_now || !restoring[beat_index]);
     assert (!checks_on || seq_state != SEQ_DONE || !channel_in_arm[seq_channel]);
-    assert (!checks_on || !dep_valid || !dep_commit || dep_channel >= 7'(CH) || !channel_done[dep_channel[5:0]]
-            || ignore_departure[dep_channel[5:0]]);
+    assert (!checks_on || (commit_departure & channel_done) == '0);
   end
 
   // readback

@@ -8,6 +8,7 @@ module rru_control
   input  logic         both_rst_n,
   input  logic         scan_en,
   output logic         accepting,
+  output logic         sweep_last,
 
   input  logic         g1_valid,
   input  logic [6:0]   g1_channel,
@@ -74,8 +75,11 @@ module rru_control
   logic [CH-1:0]   channel_count_zero;
   logic [CH-1:0]   channel_armed_zero;
   logic [CH-1:0]   channel_commit_pending;
+  logic [CH-1:0]   channel_tail_pending;
   logic [CH-1:0]   restoring;
   logic [CH-1:0]   commit_request;
+  logic [CH-1:0]   commit_owed;
+  logic [CH-1:0]   ignore_departure;
 
   // arm, restore, commit
   logic        arm_apply;
@@ -135,6 +139,7 @@ module rru_control
     .rst_n(rst_n),
     .scan_en(scan_en),
     .accepting(accepting),
+    .sweep_last(sweep_last),
     .g1_valid(g1_valid),
     .g1_channel(g1_channel),
     .g1_epoch(g1_epoch),
@@ -192,6 +197,8 @@ module rru_control
     .commit_clear_channel(commit_clear_channel),
     .restoring(restoring),
     .commit_request(commit_request),
+    .commit_owed(commit_owed),
+    .ignore_departure(ignore_departure),
     .dep_valid(dep_valid),
     .dep_commit(dep_commit),
     .dep_channel(dep_channel),
@@ -200,6 +207,7 @@ module rru_control
     .channel_count_zero(channel_count_zero),
     .channel_armed_zero(channel_armed_zero),
     .channel_commit_pending(channel_commit_pending),
+    .channel_tail_pending(channel_tail_pending),
     .slot_valid(slot_valid),
     .slot_channel(slot_channel),
     .slot_field0(slot_field0),
@@ -218,6 +226,7 @@ module rru_control
     .rst_n(rst_n),
     .scan_en(scan_en),
     .accepting(accepting),
+    .sweep_last(sweep_last),
     .ck_valid(ck_valid),
     .ck_ready(ck_ready),
     .ck_channel(ck_channel),
@@ -229,6 +238,7 @@ module rru_control
     .channel_count_zero(channel_count_zero),
     .channel_armed_zero(channel_armed_zero),
     .channel_commit_pending(channel_commit_pending),
+    .channel_tail_pending(channel_tail_pending),
     .arm_apply(arm_apply),
     .arm_base(arm_base),
     .arm_in_range(arm_in_range),
@@ -243,6 +253,8 @@ module rru_control
     .commit_clear_channel(commit_clear_channel),
     .restoring(restoring),
     .commit_request(commit_request),
+    .commit_owed(commit_owed),
+    .ignore_departure(ignore_departure),
     .rewind_valid(rewind_valid),
     .rewind_channel(rewind_channel),
     .rewind_from_working(rewind_from_working),

@@ -5,6 +5,7 @@ module rru_gate
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         accepting,
+  input  logic         sweep_last,
 
   // dma write port
   input  logic         dma_wr_valid,
@@ -90,9 +91,10 @@ module rru_gate
   logic [DATA_W-1:0] g0_data;
   logic [BE_W-1:0]   g0_be;
   logic              accept;
+  logic              drop_held;
   logic              g0_clk;
 
-  assign accept = dma_wr_valid & dma_wr_ready;
+  assign accept = dma_wr_valid & dma_wr_ready & ~drop_held;
 
   rru_clock_gate u_g0_gate (
     .clk(clk),
@@ -142,17 +144,24 @@ module rru_gate
 
   // a write accepted now sits in G0 next cycle and must leave it then, so room
   // is reserved for the write already in G0 as well as for the next one
-  assign ready_next = accepting & ~tail_busy & req_room & (~g0_valid | (~next_busy & req_room_two));
+  //
+  // the port opens while the last reset ABORT is presented, a cycle ahead of
+  // accepting, and drops the write taken in that cycle, which was held across
+  // the core reset
+  assign ready_next = (accepting | sweep_last | drop_held) & ~tail_busy & req_room
+                    & (~g0_valid | (~next_busy & req_room_two));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       g0_valid <= 1'b0;
       dma_wr_ready <= 1'b0;
+      drop_held <= 1'b0;
       log_index <= '0;
       tail <= ENTRIES'(1);
     end else begin
       g0_valid <= accept | (g0_valid & ~g1_fire);
       dma_wr_ready <= ready_next;
+      drop_held <= sweep_last;
       if (admitted) begin
         log_index <= log_index + 9'd1;
         tail <= tail_next;

@@ -7,6 +7,7 @@ module rru_rewind
   input  logic                      rst_n,
   input  logic                      scan_en,
   output logic                      accepting,
+  output logic                      sweep_last,
 
   // entry decision at G1
   input  logic                      g1_valid,
@@ -78,6 +79,8 @@ module rru_rewind
   input  logic [5:0]                commit_clear_channel,
   input  logic [NUM_CHANNELS-1:0]   restoring,
   input  logic [NUM_CHANNELS-1:0]   commit_request,
+  input  logic [NUM_CHANNELS-1:0]   commit_owed,
+  input  logic [NUM_CHANNELS-1:0]   ignore_departure,
 
   // departures
   input  logic                      dep_valid,
@@ -90,6 +93,7 @@ module rru_rewind
   output logic [NUM_CHANNELS-1:0]   channel_count_zero,
   output logic [NUM_CHANNELS-1:0]   channel_armed_zero,
   output logic [NUM_CHANNELS-1:0]   channel_commit_pending,
+  output logic [NUM_CHANNELS-1:0]   channel_tail_pending,
 
   // COMMIT slots of the arm engine and the commit sequencer
   input  logic [1:0]                slot_valid,
@@ -154,6 +158,7 @@ module rru_rewind
   logic [CH-1:0]        waiting_q;
   logic [CH-1:0]        commit_pending_q;
   logic [CH-1:0]        commit_copy_q;
+  logic [CH-1:0]        tail_pending_q;
 
   // the flags for counts of 0 and 1 share the compare of the upper 15 bits
   logic [CH-1:0] count_upper_zero;
@@ -167,6 +172,7 @@ module rru_rewind
     assign channel_count_one[c] = count_upper_zero[c] && remaining_q[c][0];
     assign channel_armed_zero[c] = armed_q[c] == 16'd0;
     assign channel_commit_pending[c] = commit_pending_q[c];
+    assign channel_tail_pending[c] = tail_pending_q[c];
   end
 
   // reset drain window and ABORT sweep
@@ -185,7 +191,9 @@ module rru_rewind
       tc_rsp_ready <= 1'b0;
     end else begin
       tc_rsp_ready <= 1'b1;
-      if (!drain_done) begin
+      // the window counts the cycles in which a result can be taken, so it
+      // starts after the edge that raises tc_rsp_ready
+      if (tc_rsp_ready && !drain_done) begin
         drain_count <= drain_count + 1'b1;
         drain_done <= drain_count == 5'(DRAIN_CYCLES - 1);
       end
@@ -196,6 +204,9 @@ module rru_rewind
       accepting <= drain_done && !sweep_active;
     end
   end
+
+  // last reset ABORT loaded at the next edge
+  assign sweep_last = sweep_active && sweep_channel == 6'(CH - 1);
 
   // entry decision at G1
   logic g1_in_range;
@@ -241,7 +252,6 @@ module rru_rewind
   logic          sel_open;
   logic [3:0]    sel_epoch;
   logic [15:0]   sel_remaining;
-  logic          sel_armed_nonzero;
   logic          sel_commit_pending;
   logic          sel_commit_copy;
   logic          stale;
@@ -273,6 +283,7 @@ module rru_rewind
   // and its broadcast to all channels.
   logic [CH-1:0] arm_normal_here;
   logic [CH-1:0] arm_opening_here;
+  logic [CH-1:0] arm_later_here;
 
   for (genvar c = 0; c < CH; c++) begin : g_arm_here
     logic beat_open_here;
@@ -297,6 +308,7 @@ module rru_rewind
                              && !commit_pending_q[c];
     assign arm_here[c] = arm_channel == 6'(c) && count_ready_here && !rewound_here
                       && (arm_opening_here[c] || no_count_kind_here || arm_normal_here[c]);
+    assign arm_later_here[c] = arm_here[c] && no_count_kind_here && tail_pending_q[c];
     assign armed_nonzero_eff[c] = (arm_here[c] && arm_normal_here[c]) || armed_q[c] != 16'd0;
   end
 
@@ -304,7 +316,6 @@ module rru_rewind
   assign sel_open = open_q[entry_channel];
   assign sel_epoch = epoch_q[entry_channel];
   assign sel_remaining = remaining_q[entry_channel];
-  assign sel_armed_nonzero = armed_nonzero_eff[entry_channel];
   assign sel_commit_pending = commit_pending_q[entry_channel];
   assign sel_commit_copy = commit_copy_q[entry_channel];
 
@@ -361,7 +372,7 @@ module rru_rewind
     end else begin
       dec_kind <= 2'd1;
     end
-    dec_commit <= decide_hit && count_one && sel_armed_nonzero;
+    dec_commit <= decide_hit && count_one;
     dec_token <= alloc ? free_token : 8'd0;
   end
 
@@ -397,6 +408,7 @@ module rru_rewind
     logic count_one_here;
     logic departure_here;
     logic commit_decided;
+    logic tail_departure;
     logic [15:0] armed_eff;
     logic        epoch_here;
     logic [15:0] less_one_here;
@@ -411,6 +423,7 @@ module rru_rewind
     assign count_one_here = channel_count_one[c];
     assign departure_here = dep_valid && dep_commit && dep_channel == 7'(c);
     assign commit_decided = hit_here && count_one_here && armed_nonzero_eff[c];
+    assign tail_departure = departure_here && !ignore_departure[c];
     assign armed_eff = (arm_here[c] && arm_normal_here[c]) ? arm_count : armed_q[c];
 
     always_ff @(posedge clk) begin
@@ -422,6 +435,7 @@ module rru_rewind
         waiting_q[c] <= 1'b0;
         commit_pending_q[c] <= 1'b0;
         commit_copy_q[c] <= 1'b0;
+        tail_pending_q[c] <= 1'b0;
       end else begin
         if (arm_here[c] && arm_opening_here[c]) begin
           open_q[c] <= 1'b1;
@@ -451,17 +465,27 @@ module rru_rewind
         end
 
         // the descriptor commits when its last write leaves, or with the
-        // rewind of a miss that comes first
-        if (commit_decided) begin
+        // rewind of a miss that comes first. An arm that finds no count waits
+        // in the same way for the last write of the channel.
+        if (commit_decided || (arm_later_here[c] && !tail_departure)) begin
           commit_pending_q[c] <= 1'b1;
-        end else if (departure_here || miss_here) begin
+        end else if (tail_departure || miss_here) begin
           commit_pending_q[c] <= 1'b0;
+        end
+
+        // a write that emptied the count is still in the unit; only the
+        // departure of such a write that no commit waits for clears the flag,
+        // and that write is always the last of them
+        if (hit_here && count_one_here) begin
+          tail_pending_q[c] <= 1'b1;
+        end else if (arm_later_here[c] || (tail_departure && !commit_pending_q[c])) begin
+          tail_pending_q[c] <= 1'b0;
         end
 
         // W stays ahead of C until the copy is written
         if (restore_here || commit_clear_here) begin
           commit_copy_q[c] <= 1'b0;
-        end else if (commit_decided) begin
+        end else if (commit_decided || arm_later_here[c]) begin
           commit_copy_q[c] <= 1'b1;
         end
       end
@@ -492,12 +516,14 @@ module rru_rewind
     end
   end
 
+  // bit 21 also marks a rewind behind a write whose commit an earlier rewind
+  // took, while that write has not left, so a reset never restarts past it
   always_ff @(posedge clk) begin
     miss_channel[0] <= entry_channel;
     miss_epoch[0] <= alloc_epoch;
     miss_token_valid[0] <= free_valid;
     miss_token[0] <= free_valid ? free_token : 8'd0;
-    miss_with_commit[0] <= sel_commit_pending;
+    miss_with_commit[0] <= sel_commit_pending || ignore_departure[entry_channel];
     for (int s = 1; s < 3; s++) begin
       miss_channel[s] <= miss_channel[s-1];
       miss_epoch[s] <= miss_epoch[s-1];
@@ -514,6 +540,9 @@ module rru_rewind
   // queued commands
   logic [127:0] abort_closed;
   logic [CH-1:0] abort_no_count;
+  logic [CH-1:0] no_count_waits;
+  logic [CH-1:0] no_count_first;
+  logic          drop_behind_commit;
   logic [CH-1:0] abort_failed;
   logic [CH-1:0] abort_no_token;
   logic [CH-1:0] resume;
@@ -546,11 +575,15 @@ module rru_rewind
   assign grant_move = grant_valid && !rewind_out && !sweep_active;
   assign grant_free = !grant_valid || grant_move;
 
+  // an ABORT cause 2 queued behind a COMMIT of its channel holds the
+  // channel's later commands with it until that COMMIT is taken
   always_comb begin
     request = abort_closed;
     for (int c = 0; c < CH; c++) begin
-      request[c] = abort_closed[c] || abort_no_count[c]
-                || ((resume[c] || abort_failed[c] || abort_no_token[c]) && !restoring[c]);
+      request[c] = abort_closed[c]
+                || (!no_count_waits[c]
+                    && (abort_no_count[c]
+                        || ((resume[c] || abort_failed[c] || abort_no_token[c]) && !restoring[c])));
     end
   end
 
@@ -567,10 +600,12 @@ module rru_rewind
   assign pick_index = pick[5:0];
 
   // a COMMIT waits behind an ABORT of its channel that was queued first
+  assign no_count_first = abort_no_count & ~no_count_waits;
+
   for (genvar s = 0; s < 2; s++) begin : g_slot
     assign slot_ready[s] = slot_valid[s]
                         && !abort_closed[{1'b0, slot_channel[s]}]
-                        && !abort_no_count[slot_channel[s]];
+                        && !no_count_first[slot_channel[s]];
   end
 
   assign slot_pick[0] = grant_free && !sweep_active && slot_ready[0];
@@ -601,6 +636,12 @@ module rru_rewind
     pick_onehot[pick_index] = channel_pick && pick_in_range;
   end
 
+  // a COMMIT of the drop's channel that is owed or waits in a slot was
+  // caused first
+  assign drop_behind_commit = commit_owed[entry_channel]
+                           || (slot_valid[0] && slot_channel[0] == entry_channel)
+                           || (slot_valid[1] && slot_channel[1] == entry_channel);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_closed <= '0;
@@ -627,13 +668,16 @@ module rru_rewind
   for (genvar c = 0; c < CH; c++) begin : g_pending
     logic retire_here;
     logic picked;
+    logic commit_sent_here;
 
     assign retire_here = retire_valid && retire_channel == 7'(c);
     assign picked = pick_onehot[c];
+    assign commit_sent_here = grant_move && grant_opcode == OP_COMMIT && grant_channel == 7'(c);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         abort_no_count[c] <= 1'b0;
+        no_count_waits[c] <= 1'b0;
         abort_failed[c] <= 1'b0;
         abort_no_token[c] <= 1'b0;
         resume[c] <= 1'b0;
@@ -642,6 +686,12 @@ module rru_rewind
           abort_no_count[c] <= 1'b1;
         end else if (picked && pick_no_count) begin
           abort_no_count[c] <= 1'b0;
+        end
+
+        if (decide_drop && entry_onehot[c] && (!abort_no_count[c] || (picked && pick_no_count))) begin
+          no_count_waits[c] <= drop_behind_commit;
+        end else if (commit_sent_here) begin
+          no_count_waits[c] <= 1'b0;
         end
 
         if (retire_here && !retire_resume) begin

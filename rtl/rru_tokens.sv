@@ -92,6 +92,10 @@ module rru_tokens #(
   logic [7:0]   clear_token;
   logic         sent_valid;
   logic [7:0]   sent_token;
+  logic         out_take;
+  logic         out_cut;
+  logic         cut_hold;
+  logic [7:0]   out_token;
 
   logic         alloc_q;
   logic [7:0]   alloc_token_q;
@@ -111,6 +115,9 @@ module rru_tokens #(
     if (free_now) begin
       live_next[free_now_token] = 1'b0;
     end
+    if (out_take && out_cut) begin
+      live_next[out_token] = 1'b0;
+    end
     outstanding_next = outstanding;
     if (clear_outstanding) begin
       outstanding_next[clear_token] = 1'b0;
@@ -122,6 +129,8 @@ module rru_tokens #(
       live_next = '0;
       if (!both_rst_n) begin
         outstanding_next = '0;
+      end else if (cut_hold) begin
+        live_next[out_token] = 1'b1;
       end
     end
   end
@@ -300,7 +309,6 @@ module rru_tokens #(
   logic [63:0] out_head;
   logic [63:0] out_next;
   logic        out_load;
-  logic        out_take;
   logic        request_busy;
   logic [7:0]  head_token;
   logic [20:0] head_pasid;
@@ -311,7 +319,7 @@ module rru_tokens #(
   assign head_token = queue_entry[queue_read][7:0];
   assign head_pasid = queue_entry[queue_read][28:8];
 
-  assign request_read = (queue_count != '0) && !request_busy && !out_valid[0] && !out_valid[1];
+  assign request_read = (queue_count != '0) && !request_busy && !out_valid[0] && !out_valid[1] && !out_cut;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -356,21 +364,46 @@ module rru_tokens #(
     if (!rst_n) begin
       out_valid[0] <= 1'b0;
       out_valid[1] <= 1'b0;
+    end else if (out_load) begin
+      out_valid[0] <= 1'b1;
+      out_valid[1] <= 1'b1;
+    end else if (out_take) begin
+      out_valid[0] <= out_valid[1];
+      out_valid[1] <= 1'b0;
+    end else if (out_cut) begin
+      out_valid[0] <= 1'b1;
+    end
+  end
+
+  // requests cut by a core reset
+  // The host can still take a beat in the first cycle of the reset. Once the
+  // first beat has gone, the second is presented when the reset ends and the
+  // token stays live until it is taken, so the group index is not reused. The
+  // response then finds the token outstanding but not live and is dropped.
+  assign out_token = out_head[59:52];
+  assign cut_hold = out_valid[0] ? out_take != out_head[62] : out_cut;
+
+  always_ff @(posedge clk) begin
+    if (!both_rst_n) begin
+      out_cut <= 1'b0;
+    end else if (!rst_n) begin
+      out_cut <= cut_hold;
+    end else if (out_take) begin
+      out_cut <= 1'b0;
+    end
+  end
+
+  // a second beat taken in the first reset cycle is still recorded
+  always_ff @(posedge clk) begin
+    if (!both_rst_n) begin
       sent_valid <= 1'b0;
     end else begin
-      if (out_load) begin
-        out_valid[0] <= 1'b1;
-        out_valid[1] <= 1'b1;
-      end else if (out_take) begin
-        out_valid[0] <= out_valid[1];
-        out_valid[1] <= 1'b0;
-      end
       sent_valid <= out_take && out_head[62];
     end
   end
 
   always_ff @(posedge clk) begin
-    sent_token <= out_head[59:52];
+    sent_token <= out_token;
   end
 
   assign pr_req_valid = out_valid[0];
@@ -521,6 +554,11 @@ module rru_tokens #(
     if (sent_valid) begin
       outstanding_run[sent_token] = 1'b1;
       outstanding_reset[sent_token] = 1'b1;
+    end
+    // the port's token is kept out whether or not its beat is taken, to keep
+    // pr_req_ready off this search
+    if (out_valid[0] || out_cut) begin
+      outstanding_reset[out_token] = 1'b1;
     end
   end
 

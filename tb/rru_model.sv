@@ -126,6 +126,7 @@ module rru_model (
   bit ch_wait [128];
   bit ch_cpend [128];
   int ch_cwrite [128];
+  longint ch_arm_defer [128];
   bit ch_seen [128];
   longint ch_ep_time [128];
   int ch_ep_prev [128];
@@ -199,6 +200,7 @@ module rru_model (
   int prq_q [$];
   bit prq_second;
   int prq_mid;
+  bit prq_cut;
   int unbound;
 
   // tokens
@@ -266,6 +268,10 @@ module rru_model (
   bit a3_required;
   int a3_next;
   longint a3_last;
+  longint ready_rise = -1000;
+  bit held_discard;
+  int window_taken;
+  int withheld_answers;
 
   // handshake tracking
   bit tl_stall;
@@ -366,7 +372,7 @@ module rru_model (
   // only once the COMMIT is presented
   function automatic void record_channel(int ch);
     logic [31:0] mask;
-    mask = c_fuzzy[ch] > 0 ? 32'hFFFF_FF7F : 32'hFFFF_FFFF;
+    mask = c_fuzzy[ch] > 0 || ch_arm_defer[ch] >= 0 ? 32'hFFFF_FF7F : 32'hFFFF_FFFF;
     if (cycle < w_fuzzy_until[ch]) mask &= 32'hFF00_00BF;
     if (ch_open[ch]) h_record(HQ_CHANNEL + ch, channel_word(ch), mask);
     else h_record(HQ_CHANNEL + ch, 32'h0, 32'hFF00_0001);
@@ -573,6 +579,7 @@ module rru_model (
       ch_armed[ch] = 0;
       ch_wait[ch] = 0;
       ch_cpend[ch] = 0;
+      ch_arm_defer[ch] = -1;
       ch_seen[ch] = 0;
       ch_ep_time[ch] = -1000;
       ch_open_at[ch] = -1000;
@@ -591,7 +598,6 @@ module rru_model (
     buf_q.delete();
     rewind_q.delete();
     prq_q.delete();
-    prq_second = 0;
     cmd_q.delete();
     ab_ch.delete();
     ab_cause.delete();
@@ -602,10 +608,19 @@ module rru_model (
     drop_merge();
     unbound = 0;
     tag_known = 0;
+    // a request whose first beat was taken is still completed after the reset
+    if (both) begin
+      prq_second = 0;
+      prq_cut = 0;
+    end else if (prq_second) begin
+      prq_cut = 1;
+    end
     for (int t = 0; t < 256; t++) begin
       if (both) tok_state[t] = T_FREE;
-      else if (tok_state[t] == T_ALLOC) tok_state[t] = m_sent[tok_miss[t]] ? T_WITHHELD : T_LIMBO;
+      else if (tok_state[t] == T_ALLOC) tok_state[t] = m_sent[tok_miss[t]] || prq_second && tok_miss[t] == prq_mid ? T_WITHHELD : T_LIMBO;
     end
+    window_taken = 0;
+    withheld_answers = 0;
     for (int i = 0; i < 8; i++) begin
       cnt_add(i, -int'(cnt_lo[i]), -int'(cnt_hi[i]));
     end
@@ -626,7 +641,8 @@ module rru_model (
       if (m_token[mid] != token) fail($sformatf("%s carries token %0d, REWIND of channel %0d had %0d", where, token, m_ch[mid], m_token[mid]));
       return;
     end
-    if (tok_state[token] != T_FREE && tok_state[token] != T_LIMBO) fail($sformatf("%s of channel %0d takes token %0d, which is not free (state %0d)", where, m_ch[mid], token, tok_state[token]));
+    if (tok_state[token] == T_WITHHELD) fail($sformatf("%s of channel %0d takes token %0d, which is withheld: its page request was outstanding at a core reset, or had its first beat taken, and stays so until the host answers", where, m_ch[mid], token));
+    else if (tok_state[token] != T_FREE && tok_state[token] != T_LIMBO) fail($sformatf("%s of channel %0d takes token %0d, which is not free (state %0d)", where, m_ch[mid], token, tok_state[token]));
     if (tok_free_time[token] > m_t[mid]) fail($sformatf("token %0d allocated at cycle %0d before its response was taken at cycle %0d", token, m_t[mid], tok_free_time[token]));
     m_token[mid] = token;
     tok_state[token] = T_ALLOC;
@@ -656,6 +672,8 @@ module rru_model (
     if (m_notoken[mid]) begin
       if (token != 0) fail($sformatf("REWIND of channel %0d with no free token carries token %0d", m_ch[mid], token));
       void'(expect_cmd(OP_ABORT, m_ch[mid], 4, 0, 0, 0));
+    end else if (token == 0 && tok_state[0] == T_WITHHELD && m_free[mid] > 0) begin
+      bind_token(mid, token, "REWIND");
     end else if (token == 0 && tok_state[0] != T_FREE && tok_state[0] != T_LIMBO) begin
       no_token_fail(mid, "REWIND carries token 0, which is in use");
     end else begin
@@ -683,17 +701,20 @@ module rru_model (
     if (latency > REWIND_LIMIT) fail($sformatf("REWIND of channel %0d presented %0d cycles after the miss result, limit %0d", m_ch[mid], latency, REWIND_LIMIT));
   endfunction
 
-  function automatic bit match_abort(logic [63:0] c);
+  // first is the earliest cause that no earlier ABORT has answered
+  function automatic bit match_abort(logic [63:0] c, output longint first);
     int ch;
     int cause;
     bit found;
     ch = c[8:2];
     cause = c[23:21];
     found = 0;
+    first = -1;
     for (int i = 0; i < ab_ch.size(); i++) begin
       if (ab_ch[i] != ch || ab_cause[i] != cause || ab_cover[i] >= 2 || ab_t[i] >= cycle) continue;
       if (cause == 2 && c[12:9] != ab_epoch[i] && c[12:9] != ch_epoch[ch]) fail($sformatf("ABORT cause 2 of channel %0d has epoch %0d, expected %0d", ch, c[12:9], ab_epoch[i]));
       found = 1;
+      if (ab_cover[i] == 0 && (first < 0 || ab_t[i] < first)) first = ab_t[i];
       ab_cover[i] = (cycle - ab_t[i] > 8) ? 2 : ab_cover[i] + 1;
     end
     return found;
@@ -703,10 +724,11 @@ module rru_model (
     int ch;
     int cause;
     bit found;
+    longint first;
     ch = c[8:2];
     cause = c[23:21];
     if (c[20:13] != 0 || c[31:24] != 0 || c[63:32] != 0) fail($sformatf("ABORT cause %0d of channel %0d has nonzero fields %h", cause, ch, c));
-    found = match_abort(c);
+    found = match_abort(c, first);
 
     // an abort for a write still ahead of the buffer shows that it has entered
     if (!found && cause == 1) begin
@@ -715,9 +737,17 @@ module rru_model (
         w_entry_last[entry_q[k]] = cycle - 1;
         settle(entry_q[k], cycle - 1);
       end
-      found = match_abort(c);
+      found = match_abort(c, first);
     end
     if (!found) fail($sformatf("ABORT cause %0d of channel %0d with no write to answer", cause, ch));
+
+    // an older COMMIT of the channel goes first
+    if (cause == 2 && first >= 0) foreach (cmd_q[k]) begin
+      if (!c_live[cmd_q[k]] || c_ch[cmd_q[k]] != ch || c_op[cmd_q[k]] != OP_COMMIT || c_t[cmd_q[k]] >= first) continue;
+      fail($sformatf("ABORT cause 2 of channel %0d, caused at cycle %0d, presented before the COMMIT of field 0 %h caused at cycle %0d; the commands of a channel keep the order of their causes, so the COMMIT comes first",
+        ch, first, c_f0[cmd_q[k]], c_t[cmd_q[k]]));
+      break;
+    end
     aborts_seen++;
     for (int i = ab_ch.size() - 1; i >= 0; i--) begin
       if (ab_cover[i] >= 2) begin
@@ -754,6 +784,11 @@ module rru_model (
         break;
       end
     end
+    if (id < 0 && c[1:0] == OP_COMMIT && ch_arm_defer[ch] >= 0) begin
+      fail($sformatf("COMMIT of channel %0d with field 0 %h presented while an earlier write of the channel was still in the unit; the checkpoint armed with no current count at cycle %0d commits only after every earlier write of the channel has left",
+        ch, c[63:32], ch_arm_defer[ch]));
+      return;
+    end
     if (id < 0) begin
       fail($sformatf("command %h (opcode %0d) for channel %0d, none expected", c, c[1:0], ch));
       return;
@@ -787,6 +822,7 @@ module rru_model (
       return;
     end
     if (c[8:2] != a3_next) fail($sformatf("reset ABORT for channel %0d, expected channel %0d", c[8:2], a3_next));
+    if (rst_state == R_RUN && cycle != ready_rise) fail($sformatf("reset ABORT for channel %0d after dma_wr_ready or ck_ready rose", c[8:2]));
     if (c[12:9] != 0 || c[20:13] != 0 || c[31:24] != 0 || c[63:32] != 0) fail($sformatf("reset ABORT of channel %0d has nonzero fields %h", c[8:2], c));
     if (a3_next > 0 && cycle != a3_last + 1) fail($sformatf("reset ABORT of channel %0d not in the cycle after the previous one", c[8:2]));
     a3_next++;
@@ -849,6 +885,7 @@ module rru_model (
     if (w_commit[id]) begin
       if (!w_absorbed[id]) begin
         ch_cpend[w_ch[id]] = 0;
+        ch_arm_defer[w_ch[id]] = -1;
         commit(w_ch[id], 0);
         record_channel(w_ch[id]);
         record_ckpt(w_ch[id]);
@@ -894,6 +931,7 @@ module rru_model (
       w_absorbed[ch_cwrite[ch]] = 1;
       w_miss[ch_cwrite[ch]] = mid;
       ch_cpend[ch] = 0;
+      ch_arm_defer[ch] = -1;
       for (int f = 0; f < 8; f++) ck_c[ch][f] = ck_w[ch][f];
       cnt_add(C_COMMITS, 0, 1);
     end else begin
@@ -1000,10 +1038,11 @@ module rru_model (
         end
       end
       T_WITHHELD: begin
+        if (prq_cut && tok_miss[token] == prq_mid) fail($sformatf("group response for token %0d before the second beat of its page request", token));
         tok_state[token] = T_FREE;
         tok_free_time[token] = cycle;
         tok_freed_in_reset[token] = rst_state == R_GRACE;
-        cnt_add(C_RSP_DROPS, 0, 1);
+        withheld_answers++;
       end
       default: cnt_add(C_RSP_DROPS, 1, 1);
     endcase
@@ -1014,6 +1053,7 @@ module rru_model (
     int ch;
     int epoch;
     int field;
+    int last;
     logic [31:0] value;
     bit near;
     if (trace) $display("%0d beat ch %0d epoch %0d field %0d value %h", cycle, ck_channel, ck_epoch, ck_field, ck_value);
@@ -1071,7 +1111,18 @@ module rru_model (
       for (int f = 0; f < 7; f++) if (stg_mask[f]) ck_w[ch][f] = stg_val[f];
       ck_w[ch][7] = value;
       ch_rem[ch] = value[15:0];
-      commit(ch, 0);
+
+      // the checkpoint commits once every earlier write of the channel has left
+      last = -1;
+      foreach (buf_q[k]) if (w_ch[buf_q[k]] == ch && w_state[buf_q[k]] == W_HIT) last = buf_q[k];
+      if (last < 0) begin
+        commit(ch, 0);
+      end else begin
+        w_commit[last] = 1;
+        ch_cpend[ch] = 1;
+        ch_cwrite[ch] = last;
+        ch_arm_defer[ch] = cycle;
+      end
     end else if (ch_rem[ch] != 0 && ch_armed[ch] == 0 && !ch_cpend[ch]) begin
       for (int f = 0; f < 7; f++) if (stg_mask[f]) ck_w[ch][f] = stg_val[f];
       ck_w[ch][7] = value;
@@ -1213,7 +1264,13 @@ module rru_model (
     if (trace) $display("%0d page request beat %h", cycle, b);
     if (prq_second) begin
       mid = prq_mid;
+      if (prq_cut && !b[62]) begin
+        fail($sformatf("page request beat %h taken while the request of channel %0d (group %0d) awaits its second beat; a request whose first beat was taken as a core reset arrived must be completed with its second beat",
+          b, m_ch[mid], m_token[mid]));
+        return;
+      end
       prq_second = 0;
+      prq_cut = 0;
       if (b[19:0] != m_hdr[mid][94:75] || b[20] != m_hdr[mid][95] || b[27:21] != m_ch[mid] || b[51:28] != 0)
         fail($sformatf("page request second beat %h, expected PASID %h valid %0d channel %0d", b, m_hdr[mid][94:75], m_hdr[mid][95], m_ch[mid]));
       if (b[60:52] != m_token[mid] || b[63:61] != 3'b011) fail($sformatf("page request second beat %h has group or flags wrong (token %0d)", b, m_token[mid]));
@@ -1289,6 +1346,8 @@ module rru_model (
       void'(entry_q.pop_front());
     end
     if (entry_q.size() > 0 && flow - w_flow[entry_q[0]] > ENTRY_DEADLINE) fail($sformatf("write of channel %0d accepted at cycle %0d was never looked up", w_ch[entry_q[0]], w_acc[entry_q[0]]));
+    if (prq_cut && rst_state == R_RUN && cycle - rst_end > CMD_DEADLINE)
+      fail($sformatf("the page request of channel %0d (group %0d) whose first beat was taken as a core reset arrived was never completed with its second beat", m_ch[prq_mid], m_token[prq_mid]));
     if (rewind_q.size() > 0 && cycle - m_t[rewind_q[0]] > REWIND_LIMIT) fail($sformatf("no REWIND for the miss of channel %0d at cycle %0d", m_ch[rewind_q[0]], m_t[rewind_q[0]]));
     if (cmd_q.size() > 0 && cycle - c_t[cmd_q[0]] > CMD_DEADLINE) fail($sformatf("command opcode %0d of channel %0d queued at cycle %0d was never presented", c_op[cmd_q[0]], c_ch[cmd_q[0]], c_t[cmd_q[0]]));
     foreach (ab_t[i]) if (ab_cover[i] == 0 && cycle - ab_t[i] > CMD_DEADLINE) fail($sformatf("no ABORT cause %0d for channel %0d after cycle %0d", ab_cause[i], ab_ch[i], ab_t[i]));
@@ -1335,7 +1394,11 @@ module rru_model (
     end
 
     if (rst_state == R_HELD) begin
-      if (!reg_rst_n) for (int t = 0; t < 256; t++) tok_state[t] = T_FREE;
+      if (!reg_rst_n) begin
+        for (int t = 0; t < 256; t++) tok_state[t] = T_FREE;
+        prq_second = 0;
+        prq_cut = 0;
+      end
       if (tc_rsp_ready && core_rst_n) begin
         rst_state = R_POST;
         rst_end = cycle;
@@ -1352,12 +1415,19 @@ module rru_model (
       end
     end
 
+    // The transfers held at the ports are taken and discarded in the cycle of
+    // the last reset ABORT. Until the first sequence has ended its length is
+    // not known, so any reset ABORT from channel 47 on may be the last.
+    held_discard = 0;
     if (rst_state == R_POST) begin
       if (!tc_rsp_ready) fail("tc_rsp_ready low after the core reset");
       if (dma_wr_ready || ck_ready) begin
         if (cycle < rst_end + DRAIN_WINDOW) fail($sformatf("dma_wr_ready or ck_ready high %0d cycles after the core reset, before the drain window ended", cycle - rst_end));
-        if (a3_active && (a3_next > 0 || !powerup)) fail("dma_wr_ready or ck_ready high before the reset ABORT sequence ended");
-        a3_active = 0;
+        held_discard = a3_active && rw_cmd_valid && rw_cmd[1:0] == OP_ABORT && rw_cmd[23:21] == 3 && rw_cmd[8:2] == a3_next
+                    && a3_next >= 47 && (!nch_learned || a3_next == nch - 1);
+        if (a3_active && (a3_next > 0 || !powerup) && !held_discard) fail("dma_wr_ready or ck_ready high before the reset ABORT sequence ended");
+        if (!held_discard) a3_active = 0;
+        ready_rise = cycle;
         rst_state = R_RUN;
         powerup = 0;
         h_record(HQ_ACCEPT, 1, 1);
@@ -1375,12 +1445,15 @@ module rru_model (
         if (tl_wr_valid && tl_wr_ready) on_departure();
         check_drain();
       end
-      if (tc_rsp_valid && tc_rsp_ready && !(rst_state == R_POST && cycle < rst_end + DRAIN_WINDOW)) on_result();
+      if (tc_rsp_valid && tc_rsp_ready) begin
+        if (rst_state == R_POST && cycle < rst_end + DRAIN_WINDOW) window_taken = int'(cycle - rst_end) + 1;
+        else on_result();
+      end
       if (pr_rsp_valid && pr_rsp_ready) on_page_response();
-      if (ck_valid && ck_ready) on_beat();
-      if (dma_wr_valid && dma_wr_ready) on_write();
+      if (ck_valid && ck_ready && !held_discard) on_beat();
+      if (dma_wr_valid && dma_wr_ready && !held_discard) on_write();
       if (tc_req_valid && tc_req_ready) on_lookup();
-      if (prq_second && !pr_req_valid && rst_state != R_GRACE) fail("second page request beat not presented back to back");
+      if (prq_second && !prq_cut && !pr_req_valid && rst_state != R_GRACE) fail("second page request beat not presented back to back");
       if (pr_req_valid && pr_req_ready) on_page_request();
       check_handshakes();
       if (tl_wr_ready && tc_req_ready) flow++;
@@ -1447,6 +1520,7 @@ module rru_model (
   function automatic void reg_done();
     longint a;
     longint b;
+    string note;
     a = rp_t_req - 6;
     b = cycle + 2;
     if (rst_start > rp_t_req && rst_start < cycle) begin
@@ -1460,7 +1534,12 @@ module rru_model (
     reg_reads++;
     if (!reg_value_ok(rp_addr, reg_rdata, a, b)) begin
       if (rp_addr >= 16'h0008 && rp_addr <= 16'h000F) $display("model counter %0d now %0d to %0d, %0d COMMITs presented", rp_addr - 8, cnt_lo[rp_addr - 8], cnt_hi[rp_addr - 8], commits_seen);
-      fail($sformatf("register read of %h returned %h, not a value the register held between cycles %0d and %0d", rp_addr, reg_rdata, a, b));
+      note = "";
+      if (rp_addr == 16'h0008 + C_TAG && window_taken > 0)
+        note = $sformatf("; lookup results taken in the 26 cycles after a core reset are discarded, and the last one came in cycle %0d of that window", window_taken);
+      if (rp_addr == 16'h0008 + C_RSP_DROPS && withheld_answers > 0)
+        note = $sformatf("; the %0d responses to requests outstanding at the core reset are dropped silently", withheld_answers);
+      fail($sformatf("register read of %h returned %h, not a value the register held between cycles %0d and %0d%s", rp_addr, reg_rdata, a, b, note));
     end
   endfunction
 
@@ -1515,8 +1594,8 @@ module rru_model (
   endfunction
 
   function automatic void final_check();
-    if (!idle()) fail($sformatf("run ended with work outstanding: %0d writes awaiting lookup, %0d in the buffer, %0d REWINDs, %0d page requests, %0d commands",
-      entry_q.size(), buf_q.size(), rewind_q.size(), prq_q.size(), cmd_q.size()));
+    if (!idle()) fail($sformatf("run ended with work outstanding: %0d writes awaiting lookup, %0d in the buffer, %0d REWINDs, %0d page requests and %0d awaiting a second beat, %0d commands",
+      entry_q.size(), buf_q.size(), rewind_q.size(), prq_q.size(), prq_second, cmd_q.size()));
   endfunction
 
   function automatic longint counter_low(int i);

@@ -315,6 +315,12 @@ module rru_tb;
   int miss_streak;
   int miss_streak_max;
 
+  // a write and a beat held at their ports across a core reset
+  bit port_write;
+  bit port_beat;
+  longint port_write_taken;
+  longint port_beat_taken;
+
   function automatic bit needs_next(int ch, int k);
     return k + 1 < ch_limit[ch] && !desc_pause(ch, k);
   endfunction
@@ -478,7 +484,7 @@ module rru_tb;
     dma_busy = 1;
   endfunction
 
-  function automatic void issue(int ch);
+  function automatic void issue(int ch, bit queued = 0);
     int k;
     int i;
     logic [51:0] page;
@@ -491,7 +497,8 @@ module rru_tb;
     end else if ($urandom_range(0, 9999) < miss_per_10k) begin
       unmapped[page] = 1;
     end
-    present_write(make_header(ch, k, i, ch_epoch[ch]));
+    if (queued) manual_q.push_back(make_header(ch, k, i, ch_epoch[ch]));
+    else present_write(make_header(ch, k, i, ch_epoch[ch]));
     ch_writes[ch]++;
     ch_index[ch]++;
     if (ch_index[ch] == desc_size(ch, k)) begin
@@ -539,19 +546,25 @@ module rru_tb;
     int pick;
     if (!core_rst_n) begin
       cluster_reset();
-      dma_wr_valid <= 0;
-      ck_valid <= 0;
+      dma_busy = port_write;
+      ck_busy = port_beat;
+      if (!port_write) dma_wr_valid <= 0;
+      if (!port_beat) ck_valid <= 0;
     end else begin
       if (dma_wr_valid && dma_wr_ready) begin
         dma_busy = 0;
         dma_accepts++;
+        if (port_write) port_write_taken = stamp;
+        port_write = 0;
       end
       if (dma_wr_ready || ck_ready) accepting = 1;
       if (ck_valid && ck_ready) begin
         ck_busy = 0;
         if (ck_held_out) ck_taken_at = stamp;
         ck_held_out = 0;
-        beat_taken(ck_q.pop_front());
+        if (port_beat) port_beat_taken = stamp;
+        else beat_taken(ck_q.pop_front());
+        port_beat = 0;
       end
       if (rw_cmd_valid) command_seen(rw_cmd);
       plan_arms();
@@ -611,10 +624,19 @@ module rru_tb;
   bit tc_held_out;
   longint tc_taken_at;
 
+  // or released so that it is taken in a given cycle after a core reset,
+  // cycle 1 being the first with tc_rsp_ready high
+  int tc_window_cycle;
+  longint tc_window_start = -1;
+
   always @(posedge core_clk) begin
     logic [127:0] r;
     int lat;
     bit hit;
+    bit release_now;
+    if (!core_rst_n) tc_window_start = -1;
+    else if (tc_rsp_ready && tc_window_start < 0) tc_window_start = stamp;
+    release_now = tc_release || tc_window_cycle > 0 && tc_window_start >= 0 && stamp >= tc_window_start + tc_window_cycle - 2;
     if (tc_rsp_valid && tc_rsp_ready) begin
       tc_busy = 0;
       if (tc_held_out) tc_taken_at = stamp;
@@ -660,7 +682,7 @@ module rru_tb;
       end
     end
     if (!tc_busy && tcq_tag.size() > 0 && tcq_due[0] <= cycle + 1 + tcq_inject[0]
-        && !(tc_holding && tcq_page[0] == tc_held_page && !tcq_inject[0] && !tc_release)) begin
+        && !(tc_holding && tcq_page[0] == tc_held_page && !tcq_inject[0] && !release_now)) begin
       if (tc_holding && tcq_page[0] == tc_held_page && !tcq_inject[0]) begin
         tc_holding = 0;
         tc_held_out = 1;
@@ -704,6 +726,12 @@ module rru_tb;
   int host_last_token = -1;
   bit host_token_seen [256];
 
+  // pr_req_ready set by a directed case, and the last beats taken
+  int pr_ready_force = -1;
+  longint pr_first_taken;
+  longint pr_second_taken;
+  logic [63:0] pr_second_beat;
+
   // one held response can be presented at a chosen edge
   bit host_release;
   int host_release_group;
@@ -726,11 +754,14 @@ module rru_tb;
       end
     end
     if (pr_req_valid && pr_req_ready) begin
-      if (!pr_second) begin
+      if (!pr_req[62]) begin
         pr_first_page = pr_req[51:0];
+        pr_first_taken = stamp;
         pr_second = 1;
       end else begin
         pr_second = 0;
+        pr_second_taken = stamp;
+        pr_second_beat = pr_req;
         host_requests++;
         host_last_token = pr_req[59:52];
         host_token_seen[pr_req[59:52]] = 1;
@@ -750,9 +781,6 @@ module rru_tb;
         end
       end
     end
-
-    // a first beat taken as the core reset arrives never gets its second
-    if (!core_rst_n) pr_second = 0;
 
     if (!host_busy) begin
       host_pick = -1;
@@ -792,7 +820,32 @@ module rru_tb;
       pr_rsp_valid <= host_busy;
       if (host_busy) pr_rsp <= r;
     end
-    pr_req_ready <= $urandom_range(0, 99) >= pr_stall_pct && core_rst_n;
+    if (pr_ready_force >= 0) pr_req_ready <= pr_ready_force == 1;
+    else pr_req_ready <= $urandom_range(0, 99) >= pr_stall_pct && core_rst_n;
+  end
+
+  // departures of each channel, and each channel's last command with the
+  // departures seen up to it
+
+  int ch_left [128];
+  logic [63:0] ch_last_cmd [128];
+  longint ch_last_cmd_at [128];
+  int ch_cmd_left [128];
+  longint reset_abort_at;
+  int watch_ch = -1;
+  logic [63:0] watch_cmds [$];
+
+  always @(posedge core_clk) begin
+    int ch;
+    if (tl_wr_valid && tl_wr_ready) ch_left[tl_wr_hdr[70:64]]++;
+    if (rw_cmd_valid) begin
+      ch = rw_cmd[8:2];
+      ch_last_cmd[ch] = rw_cmd;
+      ch_last_cmd_at[ch] = stamp;
+      ch_cmd_left[ch] = ch_left[ch];
+      if (rw_cmd[1:0] == 2 && rw_cmd[23:21] == 3) reset_abort_at = stamp;
+      if (ch == watch_ch) watch_cmds.push_back(rw_cmd);
+    end
   end
 
   // read-return bus
@@ -1153,6 +1206,77 @@ module rru_tb;
     finish_run();
   endtask
 
+  // The last write of a descriptor of channel ch hits and leaves amid the
+  // REWINDs of 38 other channels, so its COMMIT waits for the command port.
+  // Writes of the armed one-write descriptor and one beyond its count follow
+  // gap cycles later, and the ABORT cause 2 of the second must come after the
+  // COMMIT.
+  task automatic abort_behind_commit(int ch, int lead, int gap);
+    logic [31:0] field0;
+    string what;
+    int commit_at;
+    int abort_at;
+    int others;
+    int k;
+    int n;
+    what = $sformatf("ABORT cause 2 of channel %0d behind its COMMIT, writes %0d and %0d cycles into the misses", ch, lead, lead + gap);
+    for (int other = 0; other < 128; other++) ch_hold[other] = other != ch;
+    ch_manual_arm[ch] = 1;
+    n = 0;
+    while (!(ch_open[ch] && !ch_waiting[ch] && !ch_armed[ch] && !ch_arm_queued[ch] && ch_can_arm[ch]
+             && ch_index[ch] == desc_size(ch, ch_desc[ch]) - 1 && !dma_busy)) begin
+      @(negedge core_clk);
+      if (++n > 5000) fatal($sformatf("%s: the channel did not reach the last write of a descriptor", what));
+    end
+    ch_hold[ch] = 1;
+    k = ch_desc[ch];
+    field0 = field_value(ch, k + 1, 0);
+    size_tab[desc_key(ch, k + 1)] = 1;
+    pause_tab[desc_key(ch, k + 1)] = 1;
+    push_arm_beat(ch, k + 1, 0);
+    push_arm_beat(ch, k + 1, 7);
+    n = 0;
+    while (!ch_armed[ch]) begin
+      @(negedge core_clk);
+      if (++n > 200) fatal($sformatf("%s: the arm was not taken", what));
+    end
+
+    // the next write of each of 38 other channels misses
+    others = 0;
+    for (int other = 0; other < 48 && others < 38; other++) begin
+      if (other == ch) continue;
+      ch_hold[other] = 0;
+      if (eligible(other)) begin
+        unmapped[page_of(other, ch_desc[other], ch_index[other])] = 1;
+        others++;
+      end else begin
+        ch_hold[other] = 1;
+      end
+    end
+    if (others < 38) fatal($sformatf("%s: only %0d other channels ready to miss", what, others));
+    watch_ch = ch;
+    watch_cmds.delete();
+    wait_cycles(lead);
+    issue(ch, 1);
+    wait_cycles(gap);
+    issue(ch, 1);
+    manual_q.push_back(make_header(ch, k + 1, 1, ch_epoch[ch]));
+    wait_cycles(300);
+
+    commit_at = -1;
+    abort_at = -1;
+    foreach (watch_cmds[i]) begin
+      if (commit_at < 0 && watch_cmds[i][1:0] == 3 && watch_cmds[i][63:32] == field0) commit_at = i;
+      if (abort_at < 0 && watch_cmds[i][1:0] == 2 && watch_cmds[i][23:21] == 2) abort_at = i;
+    end
+    watch_ch = -1;
+    if (commit_at < 0) fatal($sformatf("%s: no COMMIT with field 0 %h", what, field0));
+    if (abort_at < 0) fatal($sformatf("%s: no ABORT cause 2 for the write beyond the count", what));
+    if (abort_at < commit_at) fatal($sformatf("%s: ABORT cause 2 presented before the older COMMIT; the COMMIT comes first", what));
+    ch_manual_arm[ch] = 0;
+    for (int other = 0; other < 128; other++) ch_hold[other] = 0;
+  endtask
+
   task automatic run_miss_burst();
     int n;
     activate(0, 47);
@@ -1216,6 +1340,8 @@ module rru_tb;
     end
     host_fail_channel = -1;
     print_rewind_figure();
+
+    abort_behind_commit(44, 10, 15);
     quiesce();
     read_checkpoints(0, 47);
     finish_run();
@@ -1346,6 +1472,114 @@ module rru_tb;
     finish_run();
   endtask
 
+  // The channel ends a descriptor with nothing armed while its last writes are
+  // held at tl_wr, and then arms the next one. Returns the writes held.
+  task automatic arm_behind_held_writes(int ch, string what, int left, output int held);
+    int k;
+    int n;
+    int issued;
+    k = ch_desc[ch];
+    issued = ch_writes[ch];
+    pause_tab[desc_key(ch, k)] = 1;
+    tl_hold = 1;
+    ch_hold[ch] = 0;
+    n = 0;
+    while (ch_index[ch] < desc_size(ch, k) || dma_busy) begin
+      @(negedge core_clk);
+      if (++n > 2000) fatal($sformatf("%s: channel %0d did not issue the rest of descriptor %0d", what, ch, k));
+    end
+    ch_hold[ch] = 1;
+    wait_cycles(20);
+    held = ch_writes[ch] - issued;
+    if (held == 0 || ch_left[ch] != left) fatal($sformatf("%s: no write of channel %0d is held at tl_wr", what, ch));
+    queue_burst(ch, k + 1, ch_epoch[ch], IDLE_ARM);
+    ch_arm_queued[ch] = 1;
+    ch_can_arm[ch] = 0;
+  endtask
+
+  // a checkpoint armed with no current count becomes C, and its COMMIT is
+  // presented, only after every earlier write of the channel has left
+  task automatic commit_after_departures(int ch);
+    logic [31:0] v;
+    logic [31:0] field0;
+    logic [63:0] c;
+    string what;
+    int commits;
+    int held;
+    int left;
+    int k;
+    int n;
+    what = $sformatf("arm of channel %0d with no current count", ch);
+    for (int other = 0; other < 128; other++) ch_hold[other] = other != ch;
+    ch_manual_arm[ch] = 1;
+    n = 0;
+    while (!(ch_open[ch] && !ch_waiting[ch] && !ch_armed[ch] && !ch_arm_queued[ch] && ch_can_arm[ch]
+             && ch_index[ch] < desc_size(ch, ch_desc[ch]))) begin
+      @(negedge core_clk);
+      if (++n > 5000) fatal($sformatf("%s: the channel never ran with nothing armed", what));
+    end
+    ch_hold[ch] = 1;
+
+    // A count beat of a channel whose commit waits for a held write is itself
+    // held, and would keep the arm below from the checkpoint port.
+    arm_on = 0;
+    n = 0;
+    while (ck_q.size() > 0 || ck_busy) begin
+      @(negedge core_clk);
+      if (++n > 500) fatal($sformatf("%s: the checkpoint port did not empty", what));
+    end
+    wait_cycles(40);
+
+    // writes held while the arm is taken
+    k = ch_desc[ch];
+    field0 = field_value(ch, k + 1, 0);
+    left = ch_left[ch];
+    commits = ch_commits[ch];
+    arm_behind_held_writes(ch, what, left, held);
+    wait_cycles(60);
+    if (ch_commits[ch] != commits)
+      fatal($sformatf("%s: COMMIT with field 0 %h presented while %0d of its %0d earlier writes were still in the unit; the COMMIT must follow their departure",
+        what, ch_last_cmd[ch][63:32], held - (ch_cmd_left[ch] - left), held));
+    reg_read(16'h1000 + 16'(ch * 8), v);
+    if (v != field_value(ch, k, 0))
+      fatal($sformatf("%s: C field 0 reads %h while %0d earlier writes are still in the unit, expected %h of the last committed checkpoint", what, v, held, field_value(ch, k, 0)));
+    tl_hold = 0;
+    n = 0;
+    while (ch_commits[ch] == commits) begin
+      @(negedge core_clk);
+      if (++n > 1000) fatal($sformatf("%s: no COMMIT after the earlier writes left", what));
+    end
+    c = ch_last_cmd[ch];
+    if (c[63:32] != field0) fatal($sformatf("%s: COMMIT carries field 0 %h, expected %h", what, c[63:32], field0));
+    if (ch_cmd_left[ch] - left < held)
+      fatal($sformatf("%s: COMMIT presented after %0d of the %0d earlier writes had left", what, ch_cmd_left[ch] - left, held));
+
+    // a write of the new descriptor misses while the earlier writes are held,
+    // so a REWIND without bit 21 must not name the new checkpoint
+    k = ch_desc[ch];
+    field0 = field_value(ch, k + 1, 0);
+    pause_tab[desc_key(ch, k + 1)] = 1;
+    left = ch_left[ch];
+    arm_behind_held_writes(ch, what, left, held);
+    n = 0;
+    while (ch_arm_queued[ch] && n < 60) begin
+      @(negedge core_clk);
+      n++;
+    end
+    if (ch_arm_queued[ch]) tl_hold = 0;
+    unmapped[page_of(ch, k + 1, 0)] = 1;
+    issue_one(ch);
+    wait_rewind(ch, 2000);
+    c = ch_last_rewind[ch];
+    if (!c[21] && c[63:32] == field0 && ch_cmd_left[ch] - left < held)
+      fatal($sformatf("%s: REWIND without bit 21 names the new checkpoint (field 0 %h) while %0d of its %0d earlier writes were still in the unit",
+        what, field0, held - (ch_cmd_left[ch] - left), held));
+    tl_hold = 0;
+    arm_on = 1;
+    ch_manual_arm[ch] = 0;
+    for (int other = 0; other < 128; other++) ch_hold[other] = 0;
+  endtask
+
   task automatic run_short_desc();
     longint start;
     longint accepted;
@@ -1399,6 +1633,8 @@ module rru_tb;
       @(posedge core_clk);
       if (++n > 30000) fatal("channel 2 did not continue after its idle descriptor");
     end
+
+    commit_after_departures(13);
     quiesce();
     finish_run();
   endtask
@@ -1637,6 +1873,221 @@ module rru_tb;
     take_every_token(group, what);
   endtask
 
+  // A count beat of one channel and a write of another are presented while
+  // the core is in reset and held until taken. Each is taken in the cycle of
+  // the last reset ABORT and has no effect: both channels stay closed, with no
+  // command and no count, until the cluster opens them again.
+  task automatic held_across_reset(int beat_ch, int write_ch);
+    logic [31:0] v;
+    logic [127:0] header;
+    string wrong;
+    bit active [128];
+    int epoch;
+    int k;
+    int n;
+    miss_per_10k = 0;
+    host_hold = 0;
+    active = ch_active;
+    for (int ch = 0; ch < 128; ch++) ch_active[ch] = 0;
+    epoch = ch_open[beat_ch] ? ch_epoch[beat_ch] : 12;
+    header = make_header(write_ch, ch_desc[write_ch], ch_index[write_ch], ch_open[write_ch] ? ch_epoch[write_ch] : 5);
+    wait_cycles(50);
+
+    @(negedge core_clk);
+    core_rst_n = 0;
+    repeat (5) @(negedge core_clk);
+    port_beat = 1;
+    port_beat_taken = -1;
+    ck_valid <= 1;
+    ck_channel <= beat_ch;
+    ck_epoch <= epoch;
+    ck_field <= 7;
+    ck_value <= {16'h5a17, 16'd3};
+    port_write = 1;
+    port_write_taken = -1;
+    present_write(header);
+    repeat (20) @(negedge core_clk);
+    core_rst_n = 1;
+    n = 0;
+    while (port_beat || port_write) begin
+      @(negedge core_clk);
+      if (++n > 500) fatal("the beat and the write held across the core reset were never taken");
+    end
+    wait_cycles(60);
+
+    wrong = "";
+    if (port_beat_taken != reset_abort_at)
+      wrong = {wrong, $sformatf(", count beat of channel %0d taken %0d cycles after the last reset ABORT", beat_ch, port_beat_taken - reset_abort_at)};
+    if (ch_last_cmd_at[beat_ch] > reset_abort_at)
+      wrong = {wrong, $sformatf(", command %h for channel %0d", ch_last_cmd[beat_ch], beat_ch)};
+    if (port_write_taken != reset_abort_at)
+      wrong = {wrong, $sformatf(", write of channel %0d taken %0d cycles after the last reset ABORT", write_ch, port_write_taken - reset_abort_at)};
+    if (ch_last_cmd_at[write_ch] > reset_abort_at)
+      wrong = {wrong, $sformatf(", command %h for channel %0d", ch_last_cmd[write_ch], write_ch)};
+    if (wrong != "")
+      fatal($sformatf("transfers held across the core reset%s; the transfer held at each port must be accepted and discarded in the cycle of the last reset ABORT, with no effect and no command",
+        wrong));
+    reg_read(16'h0100 + 16'(beat_ch), v);
+    if (v[0]) fatal($sformatf("channel %0d reads open after its count beat held across the core reset was discarded", beat_ch));
+    reg_read(16'h0100 + 16'(write_ch), v);
+    if (v[0]) fatal($sformatf("channel %0d reads open after the core reset", write_ch));
+    reg_read(16'h000A, v);
+    if (v != 0) fatal($sformatf("CLOSED_ABORTS reads %0d after the write held across the core reset was discarded", v));
+    reg_read(16'h000B, v);
+    if (v != 0) fatal($sformatf("PROTOCOL_ERRORS reads %0d after the transfers held across the core reset were discarded", v));
+    reg_read(16'h000E, v);
+    if (v != 0) fatal($sformatf("STALE_UPDATES reads %0d after the transfers held across the core reset were discarded", v));
+
+    // the beat's channel opens again with another epoch
+    watch_ch = beat_ch;
+    watch_cmds.delete();
+    k = ch_desc[beat_ch];
+    queue_burst(beat_ch, k, (epoch + 1) % 16, OPENING);
+    ch_opening[beat_ch] = 1;
+    ch_active[beat_ch] = 1;
+    ch_active[write_ch] = 1;
+    n = 0;
+    while (!(watch_cmds.size() > 0 && ch_open[write_ch])) begin
+      @(negedge core_clk);
+      if (++n > 500) fatal($sformatf("channels %0d and %0d did not open after the core reset", beat_ch, write_ch));
+    end
+    if (watch_cmds[0][1:0] != 3 || watch_cmds[0][63:32] != field_value(beat_ch, k, 0))
+      fatal($sformatf("channel %0d opened again with epoch %0d drew command %h, expected its COMMIT", beat_ch, (epoch + 1) % 16, watch_cmds[0]));
+    watch_ch = -1;
+    wait_cycles(300);
+    for (int ch = 0; ch < 128; ch++) ch_active[ch] = active[ch];
+  endtask
+
+  // The page request of a miss of channel ch waits at pr_req until a core
+  // reset. The host takes its first beat at the given edge after core_rst_n
+  // falls, and its second beat at the next edge, or else only after the
+  // reset. The request is outstanding from its second beat and its token is
+  // withheld until the host answers, so a miss of channel other after the
+  // reset takes another token, and the answer is dropped without a count.
+  task automatic request_at_reset(int ch, int other, int first, bit second);
+    logic [31:0] v;
+    longint fell_at;
+    string what;
+    int token;
+    int n;
+    what = second ? $sformatf("page request of channel %0d with its beats taken at edges %0d and %0d after core_rst_n fell", ch, first, first + 1)
+                  : $sformatf("page request of channel %0d with its first beat taken at edge %0d after core_rst_n fell", ch, first);
+    free_all_tokens();
+    host_hold = 1;
+    pr_ready_force = 0;
+    ch_hold[ch] = 1;
+    ch_hold[other] = 1;
+    n = 0;
+    while (!(ch_open[ch] && !ch_waiting[ch])) begin
+      @(negedge core_clk);
+      if (++n > 2000) fatal($sformatf("%s: the channel is not running", what));
+    end
+    unmapped[page_of(ch, ch_desc[ch], ch_index[ch])] = 1;
+    issue_one(ch);
+    wait_rewind(ch, 200);
+    token = ch_last_rewind[ch][20:13];
+    n = 0;
+    while (!pr_req_valid) begin
+      @(negedge core_clk);
+      if (++n > 100) fatal($sformatf("%s: the request was not presented", what));
+    end
+
+    // the ready before edge j is set at edge j - 1
+    pr_first_taken = -1;
+    pr_second_taken = -1;
+    pr_ready_force = first == 1;
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    fell_at = stamp;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      pr_ready_force = edge_number + 1 == first || second && edge_number == first;
+      @(negedge core_clk);
+    end
+    pr_ready_force = -1;
+    if (pr_first_taken - fell_at + 1 != first || second && pr_second_taken - fell_at + 1 != first + 1 || !second && pr_second_taken >= 0)
+      fatal($sformatf("%s: the host took its beats at edges %0d and %0d instead", what, pr_first_taken - fell_at + 1, pr_second_taken < 0 ? -1 : pr_second_taken - fell_at + 1));
+    wait_cycles(20);
+    #0.41;
+    core_rst_n = 1;
+    wait_until_accepting();
+
+    if (!second) begin
+      n = 0;
+      while (pr_second_taken < 0) begin
+        @(negedge core_clk);
+        if (++n > 1000) fatal($sformatf("%s: the request was never completed with its second beat; a request whose first beat has been taken must be completed after the reset", what));
+      end
+      if (pr_second_beat[27:21] != ch || pr_second_beat[60:52] != token)
+        fatal($sformatf("%s: the beat taken after the reset is %h, expected the second beat of the request with group %0d", what, pr_second_beat, token));
+    end
+
+    // a miss after the reset takes another token
+    n = 0;
+    while (!(ch_open[other] && !ch_waiting[other])) begin
+      @(negedge core_clk);
+      if (++n > 2000) fatal($sformatf("%s: channel %0d did not open after the reset", what, other));
+    end
+    unmapped[page_of(other, ch_desc[other], ch_index[other])] = 1;
+    issue_one(other);
+    wait_rewind(other, 200);
+    if (ch_last_rewind[other][20:13] == token)
+      fatal($sformatf("%s: the REWIND of channel %0d carries token %0d while the host still holds that request; its token is withheld until the host answers", what, other, token));
+
+    // the answer is dropped silently
+    host_hold = 0;
+    n = 0;
+    while (hp_due.size() > 0 || host_busy) begin
+      @(negedge core_clk);
+      if (++n > 2000) fatal($sformatf("%s: the host did not answer", what));
+    end
+    wait_cycles(30);
+    reg_read(16'h000C, v);
+    if (v != 0) fatal($sformatf("%s: RSP_DROPS reads %0d after the answer to it; that answer is dropped silently", what, v));
+    ch_hold[ch] = 0;
+    ch_hold[other] = 0;
+  endtask
+
+  // A lookup result held across a core reset is taken in the last cycle of
+  // the window after it, and must be discarded.
+  task automatic result_in_window();
+    logic [127:0] header;
+    logic [51:0] page;
+    logic [31:0] v;
+    int ch;
+    int n;
+    for (int other = 0; other < 128; other++) ch_hold[other] = 1;
+    wait_cycles(40);
+    ch = 0;
+    while (ch < 48 && !ch_open[ch]) ch++;
+    if (ch == 48) fatal("no channel open for the lookup held across the core reset");
+    page = page_of(ch, ch_desc[ch], 60000);
+    header = make_header(ch, ch_desc[ch], 0, ch_epoch[ch]);
+    header[63:12] = page;
+    hold_result(page);
+    manual_q.push_back(header);
+    n = 0;
+    while (!tc_held_seen) begin
+      @(negedge core_clk);
+      if (++n > 500) fatal("the write for the lookup held across the core reset was never looked up");
+    end
+    tc_taken_at = -1;
+    #0.29;
+    core_rst_n = 0;
+    @(posedge core_clk);
+    tc_window_cycle = 26;
+    wait_cycles(20);
+    #0.41;
+    core_rst_n = 1;
+    wait_until_accepting();
+    tc_window_cycle = 0;
+    if (tc_taken_at < 0 || tc_taken_at - tc_window_start + 1 != 26)
+      fatal($sformatf("the lookup result held across the core reset was taken in cycle %0d after it, not in cycle 26", tc_taken_at - tc_window_start + 1));
+    reg_read(16'h000D, v);
+    if (v != 0) fatal($sformatf("TAG_ERRORS reads %0d after a lookup result taken in cycle 26 after the core reset; results are discarded for 26 cycles", v));
+    for (int other = 0; other < 128; other++) ch_hold[other] = 0;
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] v;
     activate(0, 47);
@@ -1662,7 +2113,9 @@ module rru_tb;
         reg_read(16'h0009, v);
       end
     join
-    manual_q.push_back(make_header(0, 0, 0, 0));
+    // the read can end after the ports have reopened, so the write goes to a
+    // channel that the cluster never opens
+    manual_q.push_back(make_header(100, 0, 0, 0));
     wait_until_accepting();
     wait_cycles(1500);
     reg_read(16'h0001, v);
@@ -1670,6 +2123,7 @@ module rru_tb;
 
     for (int rise = 1; rise <= 3; rise++) response_at_reset(rise);
     host_hold = 0;
+    held_across_reset(41, 37);
     quiesce();
     finish_run();
   endtask
@@ -1730,6 +2184,8 @@ module rru_tb;
       if (++n > 5000) fatal("no page request after the resets");
     end
     wait_cycles(500);
+
+    request_at_reset(21, 30, 2, 1);
     quiesce();
     finish_run();
   endtask
@@ -1823,6 +2279,8 @@ module rru_tb;
     end
     for (int ch = 0; ch < 16; ch++) ch_hold[ch] = 0;
     wait_cycles(700);
+
+    for (int first = 1; first <= 3; first++) request_at_reset(5, 9, first, 0);
     quiesce();
     finish_run();
   endtask
@@ -1872,6 +2330,8 @@ module rru_tb;
         drain_handshake();
       end
     end
+
+    result_in_window();
     quiesce();
     finish_run();
   endtask
