@@ -424,7 +424,11 @@ module rru_tb;
         ch_arm_queued[ch] = 0;
         ch_can_arm[ch] = 1;
         ch_gen[ch]++;
-        for (int j = ck_q.size() - 1; j >= 0; j--) if (ck_q[j].channel == ch && ck_q[j].kind != RAW) ck_q.delete(j);
+        // the beat held at the port stays queued until it is taken, since
+        // valid cannot fall before the transfer; its old generation makes
+        // beat_taken ignore it
+        for (int j = ck_q.size() - 1; j >= 0; j--)
+          if (ck_q[j].channel == ch && ck_q[j].kind != RAW && !(j == 0 && ck_busy && !port_beat)) ck_q.delete(j);
       end
       2'd1: begin
         ch_resumes[ch]++;
@@ -442,7 +446,9 @@ module rru_tb;
       end
       2'd3: begin
         ch_commits[ch]++;
-        ch_can_arm[ch] = 1;
+        // a COMMIT between REWIND and its RESUME or ABORT was passed by the
+        // REWIND, and the channel takes no action on it
+        if (!ch_waiting[ch]) ch_can_arm[ch] = 1;
       end
     endcase
   endfunction
