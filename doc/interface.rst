@@ -241,7 +241,8 @@ Channel command (``rw_cmd``):
    * - 23:21
      - ABORT cause: 0 page request failed, 1 channel closed, 2 no current
        count, 3 core reset, 4 no free token. REWIND: bit 21 set when the
-       rewind includes the channel's pending commit. Else 0
+       rewind includes the channel's pending commit, or while a write whose
+       commit an earlier REWIND included has not left. Else 0
    * - 27:24
      - response code (ABORT cause 0), else 0
    * - 31:28
@@ -300,7 +301,9 @@ channel and epoch.
      - opening arm: fields outside the burst become 0, W and C take the
        checkpoint, the remaining count takes its count, and COMMIT is sent
    * - count field, no current count, nothing armed and no commit pending
-     - as the opening arm, but fields outside the burst keep W's values
+     - as the opening arm, but fields outside the burst keep W's values. While
+       the write that brought the count to zero is still in the unit, only W
+       takes the checkpoint, and the commit is pending until that write leaves
    * - count field, current count running, nothing armed, no commit pending
      - the armed count takes the count and W takes the burst's fields; the old
        value of each field written for the first time since the last commit is
@@ -381,7 +384,8 @@ other: the second sees the count and epoch that the first left.
 Commit. When the write that brought the count to zero leaves (is taken by the
 transaction layer), W is copied to C, the channel's undo entries are discarded,
 its history of written fields is cleared, and COMMIT is queued with field 0 of
-the new C.
+the new C. The same happens when that write leaves after an arm that found no
+current count.
 
 Miss. With the channel's current epoch and a current count:
 
@@ -425,7 +429,10 @@ free order between channels whenever no REWIND is presented. Commits and restore
 are served in turn between channels, so every queued command is presented within
 2,000 cycles. The commands of one
 channel keep the order of their causes, except that a REWIND may pass an earlier
-queued command of its channel.
+queued command of its channel. A COMMIT is caused by the arm that commits at
+once, or by the departure of the write that its commit waits for. An ABORT
+cause 2 waits for every COMMIT of its channel caused before it, and the
+channel's later commands other than ABORT cause 1 wait with it.
 
 Invalidation drain. While ``tc_drain_req`` is high the unit raises
 ``tc_drain_ack`` once every write whose lookup result was accepted before the

@@ -186,6 +186,11 @@ waits while the arm register is busy.
        idle, from every reachable state, so no stall lasts forever.
      - liveness
 
+The property that an arm finding no current count writes C in the same cycle
+was the design's rule until such an arm was made to wait for the channel's
+last write to leave the unit. The model has not been brought up to that
+change, nor run since.
+
 The model leaves out core resets, closed channels and opening arms, tokens and
 page requests (RESUME is allowed once the restore has ended), the write buffer
 and the transaction layer (a write that brought a count to zero leaves at any
