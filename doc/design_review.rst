@@ -191,9 +191,10 @@ and are fixed in *Turquino-RRU interface*.
 Review of the implementation
 ----------------------------
 
-A review of the routed passes found seven faults in the implementation.
-Each row gives the fix made and the run that measures it; a row whose run
-has not ended says so.
+Reviews of the routed passes found the faults in rows 21 to 39, and RTL
+simulation at 48 and 64 channels those in rows 40 to 44. Each row gives the
+fix made and the run or test that measures it; a row whose run has not ended
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -418,5 +419,48 @@ has not ended says so.
      - moderate
      - The reset selects last, between the search over the running maps and
        the search over the maps as a reset cycle leaves them.
-     - tests/ckpt_equiv; bench, coverage and mutants through signoff; not
-       yet taken through layout
+     - tests/tokens_equiv; bench, coverage and mutants through signoff
+   * - 40
+     - Channel 13 arms checkpoint 1 with no current count while both writes
+       of descriptor 0 are held at ``tl_wr``. C takes checkpoint 1 and its
+       COMMIT is presented at once, so a core reset restarts the channel past
+       two writes that never leave.
+     - serious
+     - An arm that finds the channel's last write still in the unit writes
+       only W and leaves the commit pending until that write leaves. REWIND
+       bit 21 also stands while a write whose commit an earlier REWIND took
+       has not left.
+     - ``+test=short_desc`` at 48 and 64 channels (tests/channels)
+   * - 41
+     - A count beat of channel 41 held at ``ck_valid`` across a core reset is
+       taken two cycles after the last reset ABORT and opens the channel with
+       the old epoch, so the DMA cluster's reopening burst is stale and the
+       channel hangs. A held write draws ABORT cause 1 in the same way.
+     - serious
+     - Both readies rise in the cycle of the last reset ABORT, and the
+       transfer taken in that cycle is discarded.
+     - ``+test=core_reset`` at 48 and 64 channels
+   * - 42
+     - The host takes a page request's first beat in the first cycles of a
+       core reset. The second beat is never presented and token 0 is free, so
+       the next miss sends a request with the same group index while the host
+       holds the first. A second beat taken on the third edge is not recorded.
+     - serious
+     - The request is completed after the reset and its token stays withheld
+       until the host answers, whose response is dropped without a count.
+     - ``+test=first_miss``, ``+test=reg_reset`` at 48 and 64 channels
+   * - 43
+     - A lookup answer taken in cycle 26 after a core reset is decided as a
+       result and counted in TAG_ERRORS.
+     - moderate
+     - The drain window counts only cycles in which ``tc_rsp_ready`` is high.
+     - ``+test=drain`` at 48 and 64 channels
+   * - 44
+     - Channel 44 owes a COMMIT while 38 REWINDs hold the command port, and
+       then writes past its count. ABORT cause 2 is presented before the
+       COMMIT.
+     - moderate
+     - An ABORT cause 2 queued while a COMMIT of its channel is owed or in a
+       slot waits for that COMMIT, and the channel's later commands wait with
+       it.
+     - ``+test=miss_burst`` at 48 and 64 channels
