@@ -73,6 +73,7 @@ check-floorplan: place_gp
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	tests/channels/run.sh build/channels
 	$(MAKE) --no-print-directory place_gp
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_1_place_gp.odb --out build/signoff/ci-early
 	$(MAKE) --no-print-directory check-floorplan
