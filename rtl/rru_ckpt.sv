@@ -907,9 +907,31 @@ module rru_ckpt
     end
   end
 
+  // the queue is written a cycle after the sequencer's start, which keeps the
+  // channel pick off the enables of its 64 entries. A read of the entry still
+  // in flight takes it from the handoff register.
+  logic       handoff_valid;
+  logic [5:0] handoff_index;
+  logic [7:0] handoff_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handoff_valid <= 1'b0;
+    end else begin
+      handoff_valid <= start_handoff;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_handoff) begin
-      discard_queue[discard_write] <= head[start_channel];
+      handoff_index <= discard_write;
+      handoff_entry <= head[start_channel];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handoff_valid) begin
+      discard_queue[handoff_index] <= handoff_entry;
     end
   end
 
@@ -944,7 +966,8 @@ module rru_ckpt
 
   always_ff @(posedge clk) begin
     if (discard_start) begin
-      discard_entry <= discard_queue[discard_read];
+      discard_entry <= (handoff_valid && handoff_index == discard_read) ? handoff_entry
+                                                                        : discard_queue[discard_read];
     end else if (discard_state == DISCARD_DATA) begin
       discard_entry <= undo_data[42:35];
     end
