@@ -4,18 +4,20 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/discard_equiv
 work=$(realpath -ms "${1:-$root/build/discard_equiv}")
-reference_commit=${REFERENCE_COMMIT:-78becbb}
-rm -rf "$work/reference" "$work/control"
-mkdir -p "$work/reference" "$work/control"
+reference_commit=78becbb
+checked_commit=6fec9bc
+rm -rf "$work/reference" "$work/checked" "$work/control"
+mkdir -p "$work/reference" "$work/checked" "$work/control"
 cd "$root"
 
 git archive "$reference_commit" rtl | tar -x -C "$work/reference"
+git archive "$checked_commit" rtl | tar -x -C "$work/checked"
 
 # control: the in-flight entry not taken from the handoff register
-cp -r rtl "$work/control"
+cp -r "$work/checked/rtl" "$work/control"
 sed -i 's/(handoff_valid \&\& handoff_index == discard_read) ? handoff_entry/1'"'"'b0 ? handoff_entry/' \
   "$work/control/rtl/rru_ckpt.sv"
-if cmp -s rtl/rru_ckpt.sv "$work/control/rtl/rru_ckpt.sv"; then
+if cmp -s "$work/checked/rtl/rru_ckpt.sv" "$work/control/rtl/rru_ckpt.sv"; then
   echo "control edit did not apply"
   exit 1
 fi
@@ -34,7 +36,7 @@ prove() {
   [ "$status" = "$expected" ] || failed=1
 }
 
-prove current rtl PASS
+prove current "$work/checked/rtl" PASS
 prove control "$work/control/rtl" FAIL
 
 if [ $failed -ne 0 ]; then
