@@ -127,6 +127,7 @@ module rru_model (
   bit ch_cpend [128];
   int ch_cwrite [128];
   longint ch_arm_defer [128];
+  longint ch_absorbed_left [128];
   bit ch_seen [128];
   longint ch_ep_time [128];
   int ch_ep_prev [128];
@@ -193,6 +194,8 @@ module rru_model (
   string m_free_note [RING];
   bit m_absorbed [RING];
   bit m_may_plain [RING];
+  bit m_behind [RING];
+  bit m_behind_maybe [RING];
   int m_commit_cmd [RING];
   bit m_sent [RING];
   int m_wid [RING];
@@ -580,6 +583,7 @@ module rru_model (
       ch_wait[ch] = 0;
       ch_cpend[ch] = 0;
       ch_arm_defer[ch] = -1;
+      ch_absorbed_left[ch] = -1000;
       ch_seen[ch] = 0;
       ch_ep_time[ch] = -1000;
       ch_open_at[ch] = -1000;
@@ -656,6 +660,7 @@ module rru_model (
     int mid;
     int latency;
     int token;
+    bit live;
     if (rewind_q.size() == 0) begin
       fail($sformatf("REWIND of channel %0d with no miss to answer", c[8:2]));
       return;
@@ -684,19 +689,27 @@ module rru_model (
     if (m_absorbed[mid]) begin
       if (!c[21]) begin
         if (!m_may_plain[mid]) fail($sformatf("REWIND of channel %0d lacks bit 21 although its commit was pending", m_ch[mid]));
+        else if (m_behind[mid] && !m_behind_maybe[mid]) fail($sformatf("REWIND of channel %0d lacks bit 21 while a write whose commit an earlier REWIND took has not left", m_ch[mid]));
         else begin
           c_epoch[expect_cmd(OP_COMMIT, m_ch[mid], 0, 0, 0, m_f0[mid])] = (m_epoch[mid] + 15) % 16;
           c_fuzzy[m_ch[mid]]++;
         end
       end
     end else if (c[21]) begin
-      if (m_commit_cmd[mid] < 0 || !c_live[m_commit_cmd[mid]]) fail($sformatf("REWIND of channel %0d has bit 21 with no commit pending", m_ch[mid]));
-      else begin
-        c_live[m_commit_cmd[mid]] = 0;
-        c_fuzzy[m_ch[mid]]--;
-        record_channel(m_ch[mid]);
-        record_ckpt(m_ch[mid]);
+      // Behind a write whose commit an earlier REWIND took, bit 21 alone
+      // takes no commit, and a COMMIT caused well before the miss still comes.
+      live = m_commit_cmd[mid] >= 0 && c_live[m_commit_cmd[mid]];
+      if (!m_behind[mid] && !m_behind_maybe[mid] || live && c_t[m_commit_cmd[mid]] >= m_t[mid] - RACE) begin
+        if (!live) fail($sformatf("REWIND of channel %0d has bit 21 with no commit pending", m_ch[mid]));
+        else begin
+          c_live[m_commit_cmd[mid]] = 0;
+          c_fuzzy[m_ch[mid]]--;
+          record_channel(m_ch[mid]);
+          record_ckpt(m_ch[mid]);
+        end
       end
+    end else if (m_behind[mid] && !m_behind_maybe[mid]) begin
+      fail($sformatf("REWIND of channel %0d lacks bit 21 while a write whose commit an earlier REWIND took has not left", m_ch[mid]));
     end
     if (latency > REWIND_LIMIT) fail($sformatf("REWIND of channel %0d presented %0d cycles after the miss result, limit %0d", m_ch[mid], latency, REWIND_LIMIT));
   endfunction
@@ -889,8 +902,10 @@ module rru_model (
         commit(w_ch[id], 0);
         record_channel(w_ch[id]);
         record_ckpt(w_ch[id]);
-      end else if (cycle <= m_t[w_miss[id]] + RACE) begin
-        m_may_plain[w_miss[id]] = 1;
+      end else begin
+        if (cycle <= m_t[w_miss[id]] + RACE) m_may_plain[w_miss[id]] = 1;
+        ch_absorbed_left[w_ch[id]] = cycle;
+        if (ch_last_miss[w_ch[id]] >= 0 && cycle <= m_t[ch_last_miss[w_ch[id]]] + RACE) m_behind_maybe[ch_last_miss[w_ch[id]]] = 1;
       end
     end
     cnt_add(C_WRITES, 1, 1);
@@ -926,6 +941,9 @@ module rru_model (
     m_wid[mid] = id;
     m_may_plain[mid] = 0;
     m_commit_cmd[mid] = -1;
+    m_behind[mid] = 0;
+    foreach (buf_q[k]) if (w_ch[buf_q[k]] == ch && w_absorbed[buf_q[k]] && w_state[buf_q[k]] == W_HIT) m_behind[mid] = 1;
+    m_behind_maybe[mid] = cycle <= ch_absorbed_left[ch] + RACE;
     if (ch_cpend[ch]) begin
       m_absorbed[mid] = 1;
       w_absorbed[ch_cwrite[ch]] = 1;

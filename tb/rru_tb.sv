@@ -834,6 +834,7 @@ module rru_tb;
   // departures seen up to it
 
   int ch_left [128];
+  longint ch_left_at [128];
   logic [63:0] ch_last_cmd [128];
   longint ch_last_cmd_at [128];
   int ch_cmd_left [128];
@@ -843,7 +844,10 @@ module rru_tb;
 
   always @(posedge core_clk) begin
     int ch;
-    if (tl_wr_valid && tl_wr_ready) ch_left[tl_wr_hdr[70:64]]++;
+    if (tl_wr_valid && tl_wr_ready) begin
+      ch_left[tl_wr_hdr[70:64]]++;
+      ch_left_at[tl_wr_hdr[70:64]] = stamp;
+    end
     if (rw_cmd_valid) begin
       ch = rw_cmd[8:2];
       ch_last_cmd[ch] = rw_cmd;
@@ -1059,11 +1063,11 @@ module rru_tb;
     ch_hold[ch] = 1;
   endtask
 
-  function automatic void push_arm_beat(int ch, int k, int field);
+  function automatic void push_arm_beat(int ch, int k, int field, logic [1:0] kind = NEXT_ARM);
     beat_t b;
     b.channel = ch;
     b.epoch = ch_epoch[ch];
-    b.kind = NEXT_ARM;
+    b.kind = kind;
     b.gen = ch_gen[ch];
     b.desc = k;
     b.field = field;
@@ -1283,6 +1287,89 @@ module rru_tb;
     for (int other = 0; other < 128; other++) ch_hold[other] = 0;
   endtask
 
+  // The last write of a descriptor of channel ch waits at tl_wr while the
+  // write of the armed one-write descriptor and one beyond its count pass
+  // their lookups. The result of the write beyond the count is held until lag
+  // cycles after the waiting write leaves, so that its ABORT cause 2 is caused
+  // while the COMMIT of that departure is still owed.
+  task automatic abort_behind_owed_commit(int ch, int lag);
+    logic [31:0] field0;
+    string what;
+    longint left_at;
+    int commit_at;
+    int abort_at;
+    int left;
+    int k;
+    int n;
+    what = $sformatf("ABORT cause 2 of channel %0d with its result taken %0d cycles after the departure that owes a COMMIT", ch, lag + 2);
+    for (int other = 0; other < 128; other++) ch_hold[other] = other != ch;
+    ch_manual_arm[ch] = 1;
+    n = 0;
+    while (!(ch_open[ch] && !ch_waiting[ch] && !ch_armed[ch] && !ch_arm_queued[ch] && ch_can_arm[ch]
+             && ch_index[ch] == desc_size(ch, ch_desc[ch]) - 1 && !dma_busy)) begin
+      @(negedge core_clk);
+      if (++n > 5000) fatal($sformatf("%s: the channel did not reach the last write of a descriptor", what));
+    end
+    ch_hold[ch] = 1;
+    k = ch_desc[ch];
+    field0 = field_value(ch, k + 1, 0);
+    size_tab[desc_key(ch, k + 1)] = 1;
+    pause_tab[desc_key(ch, k + 1)] = 1;
+    push_arm_beat(ch, k + 1, 0);
+    push_arm_beat(ch, k + 1, 7);
+    n = 0;
+    while (!ch_armed[ch]) begin
+      @(negedge core_clk);
+      if (++n > 2000) fatal($sformatf("%s: the arm was not taken", what));
+    end
+    wait_cycles(40);
+
+    tl_hold = 1;
+    left = ch_left[ch];
+    watch_ch = ch;
+    watch_cmds.delete();
+    hold_result(page_of(ch, k + 1, 1));
+    issue(ch, 1);
+    issue(ch, 1);
+    manual_q.push_back(make_header(ch, k + 1, 1, ch_epoch[ch]));
+    n = 0;
+    while (!tc_held_seen) begin
+      @(negedge core_clk);
+      if (++n > 200) fatal($sformatf("%s: the write beyond the count was never looked up", what));
+    end
+    wait_cycles(12);
+
+    // release the held write, then the held result
+    tl_hold = 0;
+    n = 0;
+    while (ch_left[ch] == left) begin
+      @(negedge core_clk);
+      if (++n > 100) fatal($sformatf("%s: the last write of descriptor %0d did not leave", what, k));
+    end
+    left_at = ch_left_at[ch];
+    repeat (lag) @(negedge core_clk);
+    tc_taken_at = -1;
+    tc_release = 1;
+    @(negedge core_clk);
+    tc_release = 0;
+    wait_cycles(100);
+    if (tc_taken_at < 0 || tc_taken_at - left_at != lag + 2)
+      fatal($sformatf("%s: the held result was taken %0d cycles after the departure", what, tc_taken_at - left_at));
+
+    commit_at = -1;
+    abort_at = -1;
+    foreach (watch_cmds[i]) begin
+      if (commit_at < 0 && watch_cmds[i][1:0] == 3 && watch_cmds[i][63:32] == field0) commit_at = i;
+      if (abort_at < 0 && watch_cmds[i][1:0] == 2 && watch_cmds[i][23:21] == 2) abort_at = i;
+    end
+    watch_ch = -1;
+    if (commit_at < 0) fatal($sformatf("%s: no COMMIT with field 0 %h", what, field0));
+    if (abort_at < 0) fatal($sformatf("%s: no ABORT cause 2 for the write beyond the count", what));
+    if (abort_at < commit_at) fatal($sformatf("%s: ABORT cause 2 presented before the older COMMIT; the COMMIT comes first", what));
+    ch_manual_arm[ch] = 0;
+    for (int other = 0; other < 128; other++) ch_hold[other] = 0;
+  endtask
+
   task automatic run_miss_burst();
     int n;
     activate(0, 47);
@@ -1348,9 +1435,66 @@ module rru_tb;
     print_rewind_figure();
 
     abort_behind_commit(44, 10, 15);
+    for (int ch = 0; ch < 48; ch++) abort_behind_owed_commit(ch, ch % 4);
     quiesce();
     read_checkpoints(0, 47);
     finish_run();
+  endtask
+
+  // Two misses of channel ch each take the commit of a write held at tl_wr,
+  // and a third miss follows while both writes are still held. Each REWIND
+  // has bit 21, the third because writes whose commits earlier REWINDs took
+  // have not left.
+  task automatic misses_behind_held_commits(int ch);
+    string what;
+    int left;
+    int k;
+    int n;
+    what = $sformatf("misses of channel %0d behind held writes whose commits REWINDs took", ch);
+    for (int other = 0; other < 128; other++) ch_hold[other] = other != ch;
+    ch_manual_arm[ch] = 1;
+    n = 0;
+    while (!(ch_open[ch] && !ch_waiting[ch] && !ch_armed[ch] && !ch_arm_queued[ch] && ch_can_arm[ch]
+             && ch_index[ch] == desc_size(ch, ch_desc[ch]) - 1 && !dma_busy)) begin
+      @(negedge core_clk);
+      if (++n > 5000) fatal($sformatf("%s: the channel did not reach the last write of a descriptor", what));
+    end
+    ch_hold[ch] = 1;
+    wait_cycles(40);
+    k = ch_desc[ch];
+    left = ch_left[ch];
+    tl_hold = 1;
+    for (int round = 1; round <= 3; round++) begin
+      // the last write of a descriptor with the next one armed commits
+      // when it leaves
+      if (round < 3) begin
+        size_tab[desc_key(ch, k + 1)] = 1;
+        pause_tab[desc_key(ch, k + 1)] = 1;
+        push_arm_beat(ch, k + 1, 0);
+        push_arm_beat(ch, k + 1, 7);
+        n = 0;
+        while (!ch_armed[ch]) begin
+          @(negedge core_clk);
+          if (++n > 2000) fatal($sformatf("%s: the arm of descriptor %0d was not taken", what, k + 1));
+        end
+        issue_one(ch);
+        k++;
+      end
+      unmapped[page_of(ch, k, 0)] = 1;
+      issue_one(ch);
+      wait_rewind(ch, 200);
+      if (!ch_last_rewind[ch][21])
+        fatal($sformatf("%s: REWIND %0d of the channel lacks bit 21 with the last write of descriptor %0d held at tl_wr", what, round, k - (round < 3)));
+      n = 0;
+      while (ch_waiting[ch]) begin
+        @(negedge core_clk);
+        if (++n > 2000) fatal($sformatf("%s: no RESUME after REWIND %0d", what, round));
+      end
+    end
+    if (ch_left[ch] != left) fatal($sformatf("%s: a write left while tl_wr_ready was held low", what));
+    tl_hold = 0;
+    ch_manual_arm[ch] = 0;
+    for (int other = 0; other < 128; other++) ch_hold[other] = 0;
   endtask
 
   task automatic run_rewind_mid();
@@ -1474,6 +1618,9 @@ module rru_tb;
     end
     for (int ch = 3; ch <= 13; ch += 2) ch_hold[ch] = 0;
     wait_cycles(1000);
+
+    activate(0, 47);
+    for (int ch = 0; ch < 48; ch++) misses_behind_held_commits(ch);
     quiesce();
     finish_run();
   endtask
@@ -1511,6 +1658,7 @@ module rru_tb;
     logic [63:0] c;
     string what;
     int commits;
+    int issued;
     int held;
     int left;
     int k;
@@ -1532,7 +1680,7 @@ module rru_tb;
     n = 0;
     while (ck_q.size() > 0 || ck_busy) begin
       @(negedge core_clk);
-      if (++n > 500) fatal($sformatf("%s: the checkpoint port did not empty", what));
+      if (++n > 2000) fatal($sformatf("%s: the checkpoint port did not empty", what));
     end
     wait_cycles(40);
 
@@ -1559,6 +1707,44 @@ module rru_tb;
     if (c[63:32] != field0) fatal($sformatf("%s: COMMIT carries field 0 %h, expected %h", what, c[63:32], field0));
     if (ch_cmd_left[ch] - left < held)
       fatal($sformatf("%s: COMMIT presented after %0d of the %0d earlier writes had left", what, ch_cmd_left[ch] - left, held));
+
+    // Twice the next descriptor ends with nothing armed and its writes leave,
+    // which commits nothing, and an arm after that commits at once. The last
+    // count beat at the checkpoint port is still the channel's own when the
+    // writes leave. The second arm comes one cycle later after the departures
+    // than the first, so the two arms fall on cycles of either parity.
+    for (int round = 0; round < 2; round++) begin
+      k = ch_desc[ch];
+      field0 = field_value(ch, k + 1, 0);
+      pause_tab[desc_key(ch, k)] = 1;
+      left = ch_left[ch];
+      issued = ch_writes[ch];
+      commits = ch_commits[ch];
+      ch_hold[ch] = 0;
+      n = 0;
+      while (ch_index[ch] < desc_size(ch, k) || dma_busy) begin
+        @(negedge core_clk);
+        if (++n > 2000) fatal($sformatf("%s: channel %0d did not issue the rest of descriptor %0d", what, ch, k));
+      end
+      ch_hold[ch] = 1;
+      n = 0;
+      while (ch_left[ch] - left < ch_writes[ch] - issued) begin
+        @(negedge core_clk);
+        if (++n > 500) fatal($sformatf("%s: the writes of descriptor %0d did not leave", what, k));
+      end
+      wait_cycles(30 + round);
+      if (ch_commits[ch] != commits)
+        fatal($sformatf("%s: COMMIT with field 0 %h after descriptor %0d ended with nothing armed; no checkpoint was armed", what, ch_last_cmd[ch][63:32], k));
+      push_arm_beat(ch, k + 1, 0, IDLE_ARM);
+      push_arm_beat(ch, k + 1, 7, IDLE_ARM);
+      n = 0;
+      while (ch_commits[ch] == commits) begin
+        @(negedge core_clk);
+        if (++n > 300) fatal($sformatf("%s: no COMMIT for the arm after every write of descriptor %0d had left", what, k));
+      end
+      if (ch_last_cmd[ch][63:32] != field0)
+        fatal($sformatf("%s: COMMIT carries field 0 %h, expected %h", what, ch_last_cmd[ch][63:32], field0));
+    end
 
     // a write of the new descriptor misses while the earlier writes are held,
     // so a REWIND without bit 21 must not name the new checkpoint
@@ -1640,7 +1826,7 @@ module rru_tb;
       if (++n > 30000) fatal("channel 2 did not continue after its idle descriptor");
     end
 
-    commit_after_departures(13);
+    for (int ch = 0; ch < 48; ch++) commit_after_departures(ch);
     quiesce();
     finish_run();
   endtask
