@@ -162,10 +162,28 @@ The changes made since:
   before, with every register cut, by tests/tokens_equiv/run.sh (5 s; its
   control, a full reset that leaves token 1 first, fails by a
   counterexample); tests/ckpt_equiv on rru_control ran past its 2,400 s
-  limit and is not counted. Bench, coverage and mutants pass on it. It has
-  not yet been synthesized or laid out.
+  limit and is not counted. Bench, coverage and mutants pass on it. It was
+  laid out only through global route (grt-17).
+- RTL simulation at 48 and 64 channels showed five faults against the
+  interface (doc/design_review.rst, rows 40 to 44). Commit 78becbb repairs
+  them in one change: an arm with no current count waits for the channel's
+  last write to leave before it commits, the write and beat held at the
+  ports across a core reset are discarded in the cycle of the last reset
+  ABORT, a page request cut by a core reset after its first beat is
+  completed with its token withheld, results are discarded for 26 cycles
+  after a core reset, and ABORT cause 2 waits for an owed COMMIT of its
+  channel. Each fault has a bench case that failed before the change, at 48
+  and 64 channels, and passes after it. Its netlist has 102,539 cells and
+  14,713.5 um2 of cells.
+- Grt-17 ended its worst paths in rru_ckpt's discard queue, 38 levels from
+  the commit sequencer's state through the channel pick into the enables of
+  the queue's 64 entries. Commit 6fec9bc writes the queue a cycle later
+  from a handoff register and bypasses an entry still in flight to the read.
+  Bench and coverage pass on it.
 
-The testbench has been extended since the freeze without touching rtl/.
+The testbench has been extended since the freeze. Since commit 78becbb its
+twelve runs also run at 64 channels against a copy of the RTL
+(tests/channels/run.sh, in `make ci`).
 
 Targets and results
 -------------------
@@ -262,33 +280,33 @@ latest routed block:
 Known weaknesses
 ----------------
 
-- An ABORT cause 2 queued after a waiting COMMIT of the same channel can be
-  presented first. It needs a write beyond its count while a COMMIT is owed,
-  so the bench, which keeps the DMA cluster's rules, never reaches it. A
-  drafted fix was left out of the freeze, because it inverted the order again
-  when a second COMMIT became owed before the first was presented, and no run
-  reaches it.
 - A restore waits behind the restores and commits of other channels, so
   during a burst of misses a CKPT read of W can return the value before the
   restore for more than 64 cycles after the miss.
 - Mutants survive the bench. The draw changes with the RTL: in the draw of
-  the current RTL (sign-off's mutants check on the working tree of this
-  pass) the survivors are 4, 24, 99, 101, 106 and 110. Mutant 4 sets one bit
-  of the new reset-cycle token map (outstanding_reset[39]) to 0: the bench
-  never resets the core alone while 40 tokens are outstanding. Mutants 106
-  and 110 fix one channel's commit decision (channels 28 and 19), and 101
-  is an edit of u_gate's departure queue; none of the three has a test or a
-  proof yet. Of the earlier draws' survivors (`tests/mutants/run.sh`,
-  SymbiYosys k-induction from a start with every flop at zero, 48
-  channels): in the draw of commit 234a081 the survivors were 24, 96 and
-  99, the same edits as 25, 94 and 97 of the frozen RTL's draw, under
-  which names the proofs stand, and the edit of 107 is not drawn. Mutants 97 and 107
-  are proved to change no output of rru_tokens. Mutants 25 and 94 change
-  u_gate's dep_channel only while dep_commit is low, and every reader of
-  dep_channel in rru is gated by dep_valid and dep_commit, so no port of rru
-  changes. The proofs treat the clock gates as enables and do not cover other
-  power-up values. The departure queue (wait_channel) serves no function at
-  rru level.
+  commit 3322f4a (sign-off's mutants check, 28 of 30 and 19 of 20 caught)
+  the survivors are 4, 26 and 102. Mutant 4 holds bit 39 of the reset-cycle
+  token map (outstanding_reset) at 0. That map only gives the token loaded
+  while the core reset is held, which is replaced at the first edge after
+  it, and no token can be allocated before the 26-cycle window has ended, so
+  by reasoning (not proved) no port changes. Mutants 26 and 102 edit u_gate's
+  departure queue (wait_channel), as 25 and 94 of the frozen RTL's draw did:
+  those change dep_channel only while dep_commit is low, every reader of
+  dep_channel in rru is gated by dep_valid and dep_commit, and
+  `tests/mutants/run.sh` (SymbiYosys k-induction from a start with every
+  flop at zero, 48 channels) proves that no port of rru changes for 25 and
+  94, and that 97 and 107 of that draw change no output of rru_tokens. The
+  proofs treat the clock gates as enables and do not cover other power-up
+  values. The departure queue serves no function at rru level.
+- The discard queue's handoff (commit 6fec9bc) has no proof.
+  tests/discard_equiv compares rru_control with the one of 78becbb, the
+  queue's registers kept out of the name match, and its two-step induction
+  leaves the 8 bits of discard_entry unproven, because the queue's contents
+  are free in the induction. The change stands on the bench at 48 and 64
+  channels.
+- The pipeline's Murphi model still writes C at an arm that finds no current
+  count (doc/models.rst). It has not been brought up to commit 78becbb, nor
+  run since.
 - The equivalence proof of the new rru_rewind lets the frozen module's
   unknowns (a channel index of 48 or more) take any value, and its control
   fails by running past its 600 s limit rather than by a counterexample.
@@ -341,7 +359,8 @@ Commands
 | `make stage-gates final-checks correlation check-cases` | the project's own checks of the routed block, and their bad inputs |
 | `make fit-rc` | the layer RC fit to OpenRCX on the final database (flow/tech/layer_rc_fit.csv) |
 | `make estimate-compare clock-latency` | where setup goes between the placement estimate and global route, and the clock arrival at every register |
-| `tests/rewind_equiv/run.sh`, `tests/ckpt_equiv/run.sh`, `tests/events_equiv/run.sh` | equivalence of the changed modules with the ones before, and their controls (outside CI) |
+| `tests/channels/run.sh` | the twelve bench runs at 64 channels, on a copy of the RTL (in `make ci`) |
+| `tests/rewind_equiv/run.sh`, `tests/ckpt_equiv/run.sh`, `tests/events_equiv/run.sh`, `tests/tokens_equiv/run.sh`, `tests/discard_equiv/run.sh` | equivalence of each changed module, at the commit that made the change, with the one before, and their controls (outside CI) |
 | `tests/four_state/run.sh`, `make scan-shift` | the four-state reset run and the scan shift simulation |
 | `make model` | both Murphi models (outside CI) |
 
