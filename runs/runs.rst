@@ -547,3 +547,38 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - n/a
      - n/a
      - eco-probe.rst
+   * - grt-17
+     - 81db632
+     - synthesis to global route: the core reset last in the free-token
+       search, scan flops at their size in global placement
+     - +72.6 / +24.9 / -90.6 (-83.7 before repair)
+     - 0 / 0 / -41,129.3
+     - n/a / -4.3 / +10.0
+     - 0
+     - n/a
+     - 19,394.3
+     - 120,942
+     - grt-18.rst
+   * - grt-18
+     - 78becbb
+     - synthesis to global route: the five core reset and commit repairs
+     - +42.2 / +35.6 / -43.6 (-36.7 before repair)
+     - 0 / 0 / -9,824.1
+     - n/a / +2.5 / +10.0
+     - 0
+     - n/a
+     - 19,790.4
+     - 124,131
+     - grt-18.rst
+   * - grt-19
+     - 6fec9bc
+     - synthesis to global route: as grt-18, and the discard queue written
+       from a handoff register
+     - +78.5 / +43.5 / -37.2 (-141.4 before repair)
+     - 0 / 0 / -215.6
+     - n/a / +3.1 / +10.0
+     - 0
+     - n/a
+     - 19,815.6
+     - 124,139
+     - grt-18.rst

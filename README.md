@@ -105,6 +105,19 @@ estimate, but its router again counted about two million violations at 30%
 of its first iteration and was stopped at the machine's memory, so the ECO
 is still unmet.
 
+The eighth pass (runs/grt-18.rst) repairs five faults that RTL simulation
+showed at 48 and 64 channels (commit 78becbb; doc/design_review.rst, rows
+40 to 44) and takes the RTL through global route three times, each build
+started empty. Grt-17 (81db632, before the repairs) ended at -90.6 ps on
+core_clk at SS after repair, every worst path ending in rru_ckpt's discard
+queue. Grt-18 (78becbb) ended at -43.6 ps on 684 endpoints, 508 of them on
+the same queue. Commit 6fec9bc writes the queue from a handoff register a
+cycle later, and grt-19 (6fec9bc, the current RTL) reached +78.5 ps after
+placement, +43.5 ps after the tree and -37.2 ps at global route on 38
+endpoints (TNS -215.6 ps), without overflow. Its worst paths now run
+through the free-token search. None of the three has been routed, so the
+repairs have not yet been laid out to a signed-off block.
+
 RTL freeze
 ----------
 
@@ -179,7 +192,8 @@ The changes made since:
   the commit sequencer's state through the channel pick into the enables of
   the queue's 64 entries. Commit 6fec9bc writes the queue a cycle later
   from a handoff register and bypasses an entry still in flight to the read.
-  Bench and coverage pass on it.
+  Bench (at 48 and 64 channels), coverage and mutants pass on it, and its
+  netlist has 103,102 cells and 14,791.4 um2 of cells (grt-19).
 
 The testbench has been extended since the freeze. Since commit 78becbb its
 twelve runs also run at 64 channels against a copy of the RTL
@@ -242,6 +256,11 @@ Closed, each from route-4 unless stated:
   gate-level simulation, the scan shift of every chain, the final checks
   (SLVT 9.0%), the correlation and the views with their read-back (524 s).
 
+- At commit 3322f4a (the current RTL and bench), sign-off's lock, design,
+  bench, coverage (98.7% of lines, 97.8% of branches) and mutants (28 of
+  30, 19 of 20 in control logic) pass, and the twelve runs pass at 64
+  channels (tests/channels/run.sh).
+
 Open (each stands in signoff/pending with its figure and cause). Route-4's
 figures are release 1.0's; route-6 (commit 234a081, without the ECO) is the
 latest routed block:
@@ -255,7 +274,8 @@ latest routed block:
   (route-4: -7.5 ps). Global route loses 16.7 ps to extraction.
 - Stage gates: core_clk misses all four in route-6 (+66.3, +30.6, -20.0 and
   -36.7 ps against 75, 60, 50 and 0 ps); grt-15 (0c5faa3, not routed)
-  reached +72.0, +57.4 and +0.7 ps on the first three; the bands derived from the
+  reached +72.0, +57.4 and +0.7 ps on the first three, and grt-19 (6fec9bc,
+  the current RTL, not routed) +78.5, +43.5 and -37.2 ps; the bands derived from the
   measured losses (doc/plan.rst) are 240 ps after placement and 175 ps
   after the tree.
 - Electrical: route-6 has 98 pins over the 320 ps slew limit at SS (worst
