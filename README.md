@@ -370,7 +370,7 @@ Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check and the own checks' bad inputs |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the bench at 64 channels, the flow through global placement, `signoff run --early` on the placed database, the floorplan check and the own checks' bad inputs |
 | `make signoff` | the flow to GDS, then `signoff run` (eight jobs) beside the views and the project's own checks; fails if any of them fails |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with pictures and timing reports in build/rru/reports/ |
 | `make stitch cts grt route final gds` | the back-end stages |
