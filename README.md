@@ -26,8 +26,10 @@ project in 4,240 s, 4 h 23 min in all on this machine (15 cores, 48 GB).
 Sign-off ended with SIGNOFF FAIL. 21 checks pass, drc and record fail only
 on two rows of signoff/pending that the run made stale (both rows are now
 removed), and rtl, routing, lvs, slack, clocks and electrical are open.
-Later commits, the fifth pass below, change the flow, the RTL and the
-documents.
+Later commits, the passes below, change the flow, the RTL and the
+documents. The current RTL (commit 6fec9bc, with the five core reset and
+commit repairs of 78becbb) has been laid out through global route only
+(grt-19), so no routed block or sign-off run measures it yet.
 
 The routed block misses setup on core_clk by 140.2 ps at SS and hold by
 7.5 ps at FF, has 10 router violations (3 shorts in the trace) at one macro
