@@ -394,6 +394,13 @@ scan flop's size (run synth-3). The core is (15,859.5 + 7,393.6) / 0.52 =
 261.684 x 174.420 um with the 1.08 um margin. The floorplan stage now sets
 these figures instead of deriving them.
 
+With the outline fixed, later RTL changes raise the utilization. The repairs
+of commit 78becbb and the discard queue's handoff (6fec9bc) bring the cells
+to 14,791.4 um2 and the floorplan's utilization to 53.75% (run grt-19). The
+floorplan check allows up to 55%, which keeps the block under the repair
+steps' 70% after taps, the tree and repair have added their share (7.2
+points in grt-19, 60.9% after global route).
+
 Macro rows
 ~~~~~~~~~~
 

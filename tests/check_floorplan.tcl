@@ -30,6 +30,8 @@ proc overlaps {a b} {
 
 # utilization at the floorplan
 # Synthesized cells with scan and the macros over the core, taps left out.
+# The outline is fixed at freeze, so later RTL raises this figure; the upper
+# bound is the plan's.
 set fp [odb::dbDatabase_create]
 odb::read_db $fp $floorplan_db
 set fp_block [[$fp getChip] getBlock]
@@ -43,8 +45,8 @@ foreach inst [$fp_block getInsts] {
 }
 set core [$fp_block getCoreArea]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-figure "utilization at the floorplan" [format "%.2f %%" $utilization] "51.0 to 53.0 %" \
-  [expr {$utilization >= 51.0 && $utilization <= 53.0}]
+figure "utilization at the floorplan" [format "%.2f %%" $utilization] "51.0 to 55.0 %" \
+  [expr {$utilization >= 51.0 && $utilization <= 55.0}]
 
 read_db $placed_db
 set block [ord::get_db_block]
