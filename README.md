@@ -195,7 +195,9 @@ The changes made since:
   the queue's 64 entries. Commit 6fec9bc writes the queue a cycle later
   from a handoff register and bypasses an entry still in flight to the read.
   Bench (at 48 and 64 channels), coverage and mutants pass on it, and its
-  netlist has 103,102 cells and 14,791.4 um2 of cells (grt-19).
+  netlist has 103,102 cells and 14,791.4 um2 of cells (grt-19), which
+  fill 53.75% of the fixed core at the floorplan; the floorplan check's
+  bound is now 55% (doc/plan.rst, Core area).
 
 The testbench has been extended since the freeze. Since commit 78becbb its
 twelve runs also run at 64 channels against a copy of the RTL
