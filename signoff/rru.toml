@@ -1,5 +1,9 @@
 include = "signoff/rru.limits.toml"
 design = "designs/rru.json"
+# The timing audit at SS took about 49 minutes of its 60 alone on route-6's
+# layout and ran out of time beside other runs on route-7's: every tool's
+# time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/rru/1_synth.v"

@@ -74,7 +74,8 @@ repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
   -skip_last_gasp -repair_tns $eco_repair_tns_percent -max_iterations $eco_repair_max_iterations -verbose
 set slew_swaps [flavour_slew_repair $eco_slew_rounds read_routed_parasitics]
-set hold_swaps [flavour_hold_repair $eco_hold_margin_ps $eco_setup_margin_ps $eco_hold_rounds read_routed_parasitics]
+set port_hold_margin_ps [expr {$eco_hold_margin_ps + [port_reference_offset fast]}]
+set hold_swaps [flavour_hold_repair $eco_hold_margin_ps $port_hold_margin_ps $eco_setup_margin_ps $eco_hold_rounds read_routed_parasitics]
 read_routed_parasitics
 
 # Every change must be a swap between flavour twins: no cell added,

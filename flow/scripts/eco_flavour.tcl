@@ -107,17 +107,44 @@ proc path_instances {path_end} {
   return [lreverse $insts]
 }
 
-# worst setup slack, over both corners, of the paths through an instance's
-# output pins
+# worst setup slack, over both corners, of the paths through any signal pin
+# of an instance: its inputs too, so that a register's own data and scan
+# pins count
 proc instance_setup_slack {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-        set worst $slack
-      }
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# How much later, in picoseconds, the reference register of a clock's port
+# budgets (at_mean_arrival in the SDC) is clocked at a corner than that
+# corner's mean register arrival. With both corners in one session the SDC
+# chooses the register nearest the mean at both, whereas sign-off times each
+# corner in a session of its own and chooses the one nearest that corner's
+# mean. An input's launch moves with the reference, so the hold slack of an
+# input path at the fast corner reads this much better here than in
+# sign-off (route-7: 7.7 ps on tc_drain_req).
+proc port_reference_offset {corner} {
+  set worst 0.0
+  foreach key [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $key ,] 0]
+    set pin $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure $clock] name pins means
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $means $corner] || ![dict exists $rising $clock $corner]} {
+      fail "eco: no $corner latency for $clock or its port reference [get_full_name $pin]"
+    }
+    set offset [expr {1e12 * ([dict get $rising $clock $corner] - [dict get $means $corner])}]
+    puts [format "eco: port reference of %s at %s: %+.1f ps from the mean register arrival" $clock $corner $offset]
+    set worst [expr {max($worst, $offset)}]
   }
   return $worst
 }
@@ -125,24 +152,34 @@ proc instance_setup_slack {inst} {
 # Hold: a cell on a failing path at the fast corner takes the next slower
 # flavour where every path through it keeps the setup margin afterwards and
 # no pin more breaks its slew limit, and the swap is undone where it does
-# not. The paths are read into names before any swap, since a swap frees
-# the timer's path objects. Each round starts with the command refresh,
-# which reads the parasitics again. Rounds end when no path fails, or when a
-# round makes no swap.
-proc flavour_hold_repair {hold_margin setup_margin max_rounds refresh} {
+# not. Paths from input ports are held to port_hold_margin, the others to
+# hold_margin. The paths are read into names before any swap, since a swap
+# frees the timer's path objects. Each round starts with the command
+# refresh, which reads the parasitics again. Rounds end when no path fails,
+# or when a round makes no swap.
+proc flavour_hold_repair {hold_margin port_hold_margin setup_margin max_rounds refresh} {
   set block [ord::get_db_block]
   set swaps 0
   set tried [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
     {*}$refresh
     set work {}
-    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
-                        -group_path_count 1000 -endpoint_path_count 1] {
-      set names {}
-      foreach inst [path_instances $path_end] {
-        lappend names [$inst getName]
+    set endpoints [dict create]
+    # each search frees the path objects of the one before
+    foreach {margin from} [list $hold_margin {} $port_hold_margin [list -from [all_inputs]]] {
+      foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin {*}$from \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        if {[dict exists $endpoints $endpoint]} {
+          continue
+        }
+        dict set endpoints $endpoint 1
+        set names {}
+        foreach inst [path_instances $path_end] {
+          lappend names [$inst getName]
+        }
+        lappend work [list $endpoint $names]
       }
-      lappend work [list [get_full_name [get_property $path_end endpoint]] $names]
     }
     if {[llength $work] == 0} {
       break
