@@ -157,6 +157,10 @@ proc port_reference_offset {corner} {
 # frees the timer's path objects. Each round starts with the command
 # refresh, which reads the parasitics again. Rounds end when no path fails,
 # or when a round makes no swap.
+proc hold_swap_keeps {inst setup_margin slew_pins} {
+  return [expr {[instance_setup_slack $inst] >= $setup_margin && [llength [slew_violator_pins]] <= $slew_pins}]
+}
+
 proc flavour_hold_repair {hold_margin port_hold_margin setup_margin max_rounds refresh} {
   set block [ord::get_db_block]
   set swaps 0
@@ -197,9 +201,14 @@ proc flavour_hold_repair {hold_margin port_hold_margin setup_margin max_rounds r
         }
         dict set tried $name,$slower 1
         swap_flavour $inst $slower
-        if {[instance_setup_slack $inst] < $setup_margin || [llength [slew_violator_pins]] > $slew_pins} {
-          swap_flavour $inst $master_name
-          continue
+        if {![hold_swap_keeps $inst $setup_margin $slew_pins]} {
+          # judged again on freshly read parasitics before it is undone
+          {*}$refresh
+          if {![hold_swap_keeps $inst $setup_margin $slew_pins]} {
+            puts "eco: hold at $endpoint: $name $master_name -> $slower undone, setup [format %.1f [instance_setup_slack $inst]] ps, [llength [slew_violator_pins]] slew pins against $slew_pins"
+            swap_flavour $inst $master_name
+            continue
+          }
         }
         incr round_swaps
         puts "eco: hold at $endpoint: $name $master_name -> $slower"
