@@ -99,7 +99,7 @@ proc path_instances {path_end} {
     if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [lsearch -exact $insts $inst] < 0} {
       lappend insts $inst
     }
@@ -253,12 +253,12 @@ proc flavour_slew_repair {max_rounds refresh} {
       if {[llength $net] == 0} {
         continue
       }
-      set db_net [$block findNet [get_full_name $net]]
+      set db_net [sta::sta_to_db_net $net]
       if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
         continue
       }
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
           dict set drivers [$inst getName] $pin_name
         }
