@@ -479,3 +479,15 @@ says so.
        the routed database and fails if any net loses its wires.
      - route-7 (runs/route-7.rst): 413 swaps, 0 nets without wires, setup
        on core_clk at SS from -36.3 to +10.0 ps on the flow's extraction
+   * - 46
+     - The ECO read hold on input paths 7.7 ps better than sign-off, since
+       with both corners loaded the port budgets' reference register is
+       clocked 9.4 ps after the fast corner's mean, and it looked the
+       timer's instances up by name, so no register with a bus index in its
+       name was ever swapped. Route-7 missed hold by 1.4 ps at FF.
+     - moderate
+     - Input paths are held to the hold margin plus the measured offset of
+       their clock's reference at the fast corner; instances and nets are
+       mapped by sta_to_db_inst and sta_to_db_net; a hold swap keeps the
+       setup margin at every signal pin of the cell.
+     - eco-6 (runs/eco-6.rst): flow hold at FF from -0.1 to +5.1 ps
