@@ -490,4 +490,5 @@ says so.
        their clock's reference at the fast corner; instances and nets are
        mapped by sta_to_db_inst and sta_to_db_net; a hold swap keeps the
        setup margin at every signal pin of the cell.
-     - eco-6 (runs/eco-6.rst): flow hold at FF from -0.1 to +5.1 ps
+     - eco-6 (runs/eco-6.rst): flow hold at FF from -0.1 to +5.1 ps,
+       sign-off hold +2.0 ps at FF

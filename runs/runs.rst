@@ -605,3 +605,27 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 19,815.6
      - 124,139
      - route-7.rst
+   * - eco-5
+     - 1806b9e on route-7's database
+     - flavour ECO with input paths held to the port reference's offset
+       (414 swaps)
+     - +10.0 (flow's extraction)
+     - 0
+     - -0.1 (flow; u_undo_low wd_in[38], whose register was never tried)
+     - 0
+     - not routed again (no wire touched)
+     - 19,815.6
+     - 124,139
+     - eco-6.rst
+   * - eco-6
+     - 892ecbe on route-7's database
+     - flavour ECO (427 swaps), final stage, GDS and ``make signoff`` in one
+       call
+     - +10.0 (flow's extraction); sign-off passes setup at every corner
+     - 0
+     - +5.1 (flow); +2.0 at FF in sign-off
+     - 0
+     - 0 router violations; DRC passes in sign-off
+     - 19,815.6
+     - 124,139
+     - eco-6.rst

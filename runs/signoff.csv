@@ -5,9 +5,13 @@ rru,cell_area_um2,19815.6
 rru,core_area_um2,44705.6
 rru,die_area_um2,45642.9
 rru,die_aspect_ratio,1.50031
-rru,hold_slack_ns,-0.001429
+rru,excepted_endpoints,220
+rru,exceptions,14
+rru,hold_slack_ns,0.001972
+rru,max_delays_ns,1.1765
 rru,period_ns,1.1765
-rru,power_mw,82.9505
+rru,power_mw,82.9501
 rru,setup_slack_ns,0.009994
 rru,synth_cells,103102
+rru,timed_endpoints,109270
 rru,wire_length_um,1.30595e+06

@@ -11,33 +11,36 @@ block is one flat level, `rru`, on ASAP7: 850 MHz, 48 channels, about 95,000
 cells and ten SRAMs, built with OpenROAD-flow-scripts for synthesis and the
 project's own Tcl stages after it.
 
-![routed block, run route-7](runs/images/route-7.png)
+![routed block, route-7 with eco-6](runs/images/route-7.png)
 
 The block is **not signed off**. The current RTL (commit 6fec9bc, with the
 five core reset and commit repairs of 78becbb and the discard queue's
-handoff) has been placed, routed, repaired by an ECO and judged by the
-sign-off command in run route-7 (runs/route-7.rst), from whose figures this
-README's status comes unless a row says otherwise. Every stage up to
-detailed routing read commit 6fec9bc (grt-19's build folder, continued),
-and the ECO, the final stage and sign-off read commit 2ecbf20, which
-changes only the ECO's scripts. It was not one `make signoff` from a clean
-checkout: see the ninth pass below.
+handoff) has been placed and routed in run route-7 (runs/route-7.rst),
+repaired by the ECO of commit 892ecbe (eco-6) and judged by the sign-off
+command in `make signoff` at that commit (runs/eco-6.rst), from whose
+figures this README's status comes unless a row says otherwise. Every stage
+up to detailed routing read commit 6fec9bc (grt-19's build folder,
+continued), and `make eco` and then `make signoff` ran at commit 892ecbe
+in that folder, so it was one `make signoff` call after the ECO, not one
+from a clean checkout.
 
-Route-7's detailed route converged with no violation. The ECO, which now
-only swaps cells between threshold flavours so that every wire stays,
-took setup on core_clk at SS from -36.3 to +10.0 ps on the flow's
-extraction, and sign-off passes setup at every corner in both modes. The
-block misses hold by 1.4 ps at FF on 2 endpoints (the input tc_drain_req
-into the drain request register) and the 320 ps slew limit on 31 pins at
-SS (88 at FF); LVS, DRC, gate-level simulation, the comparison with the
-RTL and power pass. Sign-off ended with SIGNOFF FAIL; what failed is listed under
-Open.
+The ECO only swaps cells between threshold flavours, so every wire stays
+as route-7's router left it (no violation). Setup on core_clk at SS is
++10.0 ps on the flow's extraction, and sign-off passes setup and hold at
+every corner in both modes (hold +2.0 ps at FF). LVS, DRC, gate-level
+simulation, the comparison with the RTL, power, IR drop, routing and the
+timing audit (sdc, constrained, exceptions) pass. Two limits are missed:
+the 320 ps slew limit on 31 pins at SS (88 at FF), 28 of them loads of one
+buffer, and the 60 ps clock slew at TT on 4 register clock pins (worst
+73.5 ps). Sign-off ended with SIGNOFF FAIL; its only failing item, the hold
+row that nothing fails under any more, is removed from signoff/pending, and
+what stays open is listed under Open.
 
 Release 1.0 is commit e05b82d, whose `make signoff` run (route-4) is the
 one full call from a clean checkout: it took the frozen RTL through every
 stage, the GDS, the views and every check in 4 h 23 min on this machine
 (15 cores, 48 GB), and ended with SIGNOFF FAIL. The passes below record
-the work from there to route-7.
+the work from there to eco-6.
 
 Since release 1.0
 -----------------
@@ -139,6 +142,24 @@ the signoff target's commands were run by hand (`make -o eco_repair gds`,
 then the target's body). The old ECO and its detailed route are kept in
 flow/retired/ as they ran at commit 2ba9197.
 
+The tenth pass (runs/eco-6.rst) closes hold and runs `make signoff` as one
+call on route-7's database. Route-7's hold miss came from the flow reading
+input paths 7.7 ps better than sign-off: with both corners in one session,
+the SDC's port budgets take a reference register clocked 9.4 ps after the
+fast corner's mean, where sign-off, one corner a session, takes one at the
+mean. The ECO now holds input paths to its hold margin plus that measured
+offset, checks a hold swap's setup at every pin of the cell, and maps the
+timer's instances and nets to the database by object, not by name, which
+had left every register with a bus index out of its hold repair (commits
+1806b9e, 02940cf, 892ecbe). Eco-6 made 427 swaps (34 for hold, 13 of them
+registers), with 0 nets without wires and the flow's FF hold at +5.1 ps.
+`make signoff` then ran the final stage, the GDS, the views, sign-off and
+every own check in 6,751 s; eco_repair's content hash is written, and
+signoff/rru.toml doubles the tools' time-outs (patience 2), after which
+the timing audit at SS finished and passed. Sign-off passes hold at every
+corner (+2.0 ps at FF) and judges clock slew again: 73.5 ps at TT on the
+clock pin of tc_drain_ack's register, which hangs on a trunk net.
+
 RTL freeze
 ----------
 
@@ -225,24 +246,24 @@ twelve runs also run at 64 channels against a copy of the RTL
 Targets and results
 -------------------
 
-| Target | Specification | Measured (route-4) | route-6 (234a081, no ECO) | route-7 (6fec9bc routed, ECO at 2ecbf20) |
+| Target | Specification | Measured (route-4) | route-6 (234a081, no ECO) | route-7 with eco-6 (6fec9bc routed, ECO at 892ecbe) |
 |---|---|---|---|---|
 | Core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | placed +66.8 ps; after the tree +0.3 ps; global route -122.4 ps; extracted -140.2 ps, 1,969 endpoints, TNS -68.2 ns; sign-off -140.2 ps on 1,969 of 52,399 endpoints (shift +969.7 ps) | placed +66.3 ps; after the tree +30.6 ps; global route -20.0 ps; sign-off -36.7 ps on 612 of 52,503 endpoints, TNS -5.6 ns | placed +78.5 ps; after the tree +43.5 ps; global route -37.2 ps; extracted -36.3 ps before the ECO and +10.0 ps after it; sign-off passes setup at SS, TT and FF in func and shift |
 | Fabric clock | 1.0 GHz | extracted +153.9 ps | extracted +179.0 ps | extracted +171.4 ps |
 | Register port clock | 100 MHz | extracted +5,721.2 ps | extracted +5,711.0 ps | extracted +5,753.2 ps |
-| Hold | no negative slack at FF and SS | extracted: FF core_clk -6.1 ps, fab_clk +10.4 ps, reg_clk +9.9 ps; SS +15.6 ps | FF core_clk -2.2 ps (one macro write-data pin), fab_clk +10.4 ps, reg_clk +8.7 ps; SS +23.6 ps | sign-off: FF -1.4 ps on 2 of 53,033 endpoints (tc_drain_req into u_gate.u_drain.request), func and shift; flow's extraction FF core_clk -0.1 ps, fab_clk +11.5 ps, reg_clk +13.7 ps; SS +18.6 ps |
+| Hold | no negative slack at FF and SS | extracted: FF core_clk -6.1 ps, fab_clk +10.4 ps, reg_clk +9.9 ps; SS +15.6 ps | FF core_clk -2.2 ps (one macro write-data pin), fab_clk +10.4 ps, reg_clk +8.7 ps; SS +23.6 ps | sign-off passes at SS, TT and FF in func and shift: FF +2.0 ps (tc_drain_req into u_gate.u_drain.request); flow's extraction FF core_clk +5.1 ps, fab_clk +11.5 ps, reg_clk +13.7 ps; SS +21.6 ps |
 | Routing | zero router violations, no overflow | global route without overflow; 10 router violations after iteration 25 (3 after iteration 24), all at one macro pin edge | global route without overflow after 13 iterations; 2 router violations after iteration 25 | global route without overflow; 0 router violations after iteration 11; sign-off's routing check passes |
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: no marker outside the 16 rules that stock blocks break (45,362 markers there, 98 of 486 windows read); LVS (trace of metal and vias to the cells' pins, the kit has no deck): 3 shorts, at the router violations | DRC passes; LVS trace clean | DRC passes (3 of 3); LVS passes (7 of 7) |
-| Electrical | Liberty and SDC limits; clock slew at register pins 60 ps at TT | slew over 320 ps on 327 pins at SS (worst 560.8 ps), no capacitance miss; clock slew up to 121.2 ps at TT on 61 of 24,966 register clock pins; port skew 90.7 ps against 58.8 ps on 32 port registers | slew over 320 ps on 98 pins at SS (worst 414.7 ps); clock slew 61.3 ps at TT on 4 register clock pins; port skew passes | slew over 320 ps on 31 pins at SS (worst 383.5 ps at wire41492/A), 35 at TT, 88 at FF; clock slew not judged (the timing audit timed out, see Open) |
+| Electrical | Liberty and SDC limits; clock slew at register pins 60 ps at TT | slew over 320 ps on 327 pins at SS (worst 560.8 ps), no capacitance miss; clock slew up to 121.2 ps at TT on 61 of 24,966 register clock pins; port skew 90.7 ps against 58.8 ps on 32 port registers | slew over 320 ps on 98 pins at SS (worst 414.7 ps); clock slew 61.3 ps at TT on 4 register clock pins; port skew passes | slew over 320 ps on 31 pins at SS (worst 383.5 ps at wire41492/A), 35 at TT, 88 at FF; no capacitance miss; clock slew up to 73.5 ps at TT on 4 of 25,271 register clock pins; port skew passes |
 | Stage guard bands | 75, 60, 50 and 0 ps | core_clk +66.8, +0.3, -122.4 and -140.2 ps: all four missed; fab_clk and reg_clk meet all four | core_clk +66.3, +30.6, -20.0 and -36.7 ps: all four missed | core_clk +78.5, +43.5, -37.2 and +10.0 ps: tree and global route missed |
-| Correlation | 50 ps on the 500 worst endpoints, 10% per layer on M2 to M7 | global route +22.2 ps above extraction on average (deviation 11.7 ps), largest +49.8 ps, none beyond 50 ps; capacitance from -3.2% (M6) to +7.6% (M2) | global route +16.8 ps above extraction on average (deviation 8.4 ps), largest +45.6 ps, none beyond 50 ps; capacitance from -5.5% (M6) to +7.4% (M7) | global route (before the ECO) 7.2 ps below extraction (after it) on average, deviation 16.5 ps, largest +53.3 ps, 5 endpoints beyond 50 ps; capacitance -6.2% (M6) to +10.2% (M7, over its 10%) |
+| Correlation | 50 ps on the 500 worst endpoints, 10% per layer on M2 to M7 | global route +22.2 ps above extraction on average (deviation 11.7 ps), largest +49.8 ps, none beyond 50 ps; capacitance from -3.2% (M6) to +7.6% (M2) | global route +16.8 ps above extraction on average (deviation 8.4 ps), largest +45.6 ps, none beyond 50 ps; capacitance from -5.5% (M6) to +7.4% (M7) | global route (before the ECO) 7.2 ps below extraction (after it) on average, deviation 16.6 ps, largest +53.3 ps, 8 endpoints beyond 50 ps; capacitance -6.2% (M6) to +10.2% (M7, over its 10%) |
 | IR drop | 3% per rail at 1.5 mW per SRAM | VDD 0.92% (6.45 mV), VSS 1.50% (10.5 mV) at 79.3 mW on the workload (TT), static, from the 108 M9 pin shapes of each rail | VDD 1.00% (6.99 mV), VSS 1.13% (7.91 mV), static | VDD 0.99% (6.91 mV), VSS 1.43% (9.98 mV), static |
 | SLVT share | at most 35% of instances | 8.4% of logic cells (9,181) | 9.0% of logic cells (10,585) | 8.6% of logic cells (10,614) |
 | Sustained write rate | at least 54.0 GB/s | 54.40 GB/s (bench, `+test=workload`) | 54.4 GB/s | bench passes (sign-off's bench check) |
 | Miss to REWIND | at most 8 core cycles | 5 cycles (bench, `+test=miss_burst`) | 5 cycles | bench passes (sign-off's bench check) |
 | Outline | 1.5 wide by 1 high, fixed at freeze | die 261.684 x 174.420 um, core 259.524 x 172.260 um, 51.9% at the floorplan, 56.2% of the rows after global route | same die and core, 52.2% at the floorplan, 59.3% of the rows after global route | same die and core, 53.75% at the floorplan, 60.9% after the ECO |
 | Cells | ceiling 96,000 at synthesis | 95,982 at synthesis (13,988.6 um2); 108,807 placed and routed with buffers, tree and hold cells | 96,827 at synthesis (14,136.0 um2); 118,079 placed and routed | 103,102 at synthesis (14,791.4 um2); 124,139 placed and routed (19,815.6 um2) |
-| make signoff | within 5 h from a clean checkout | 4 h 23 min (see above) | not one call (see Since release 1.0) | not one call (see the ninth pass) |
+| make signoff | within 5 h from a clean checkout | 4 h 23 min (see above) | not one call (see Since release 1.0) | 6,751 s for `make signoff` after `make eco` in grt-19's continued folder, not from a clean checkout (see the tenth pass) |
 
 Status
 ------
@@ -273,8 +294,8 @@ Closed, each from route-4 unless stated:
   of logic cells) and the correlation (none of the 500 worst endpoints beyond
   50 ps, every layer within 10%). Each own check fails on its planted bad
   input (`make check-cases`, in CI).
-- runs/signoff.csv, written by `signoff run --record` in route-7 (12
-  figures; power 82.95 mW).
+- runs/signoff.csv, written by `signoff run --record` in eco-6 (16
+  figures; power 82.95 mW, hold +2.0 ps).
 - In route-6: the comparison of the netlist with the RTL and the LVS trace
   of the GDS (clean, so their rows of signoff/pending are removed), DRC,
   gate-level simulation, the scan shift of every chain, the final checks
@@ -285,44 +306,43 @@ Closed, each from route-4 unless stated:
   30, 19 of 20 in control logic) pass, and the twelve runs pass at 64
   channels (tests/channels/run.sh).
 
-- In route-7 (runs/route-7.rst), on the current RTL: detailed routing
-  with no violation, setup on every clock at every corner and in both
-  modes (+10.0 ps on core_clk at SS on the flow's extraction), and in
+- In route-7 with eco-6 (runs/route-7.rst, runs/eco-6.rst), on the
+  current RTL: detailed routing with no violation; setup and hold on every
+  clock at every corner and in both modes (+10.0 ps setup on core_clk at
+  SS on the flow's extraction, hold +2.0 ps at FF in sign-off); and in
   sign-off lock, design, size, structure, bench, placement, crossings,
   equiv, coverage, grid, LVS, gate-level simulation (24 of 24), power,
-  DRC, mutants, macros, parasitics, corners, IR drop (VDD 0.99%, VSS
-  1.43%) and the comparison with the RTL. The views with their read-back, the scan shift of every chain, the
-  four-state reset run, the floorplan check, the final checks (SLVT 8.6%)
-  and the bad-input cases pass. The setup row of signoff/pending is
+  DRC, mutants, macros, parasitics, corners, routing, IR drop (VDD 0.99%,
+  VSS 1.43%), sdc, constrained, exceptions, goals and the comparison with
+  the RTL. The views with their read-back, the scan shift of every chain,
+  the four-state reset run, the floorplan check, the final checks (SLVT
+  8.6%) and the bad-input cases pass. The hold row of signoff/pending is
   removed.
 
 Open (each stands in signoff/pending with its figure and cause, from
-route-7 unless a row says route-6):
+route-7 with eco-6):
 
-- Hold: -1.4 ps at FF on 2 of 53,033 endpoints, the input tc_drain_req
-  into u_gate.u_drain.request, in func and shift. The ECO's hold swaps had
-  taken that path's cells to RVT, and the flow's own timing read -0.1 ps.
 - Electrical: 31 pins over the 320 ps slew limit at SS (worst 383.5 ps at
-  wire41492/A), 35 at TT and 88 at FF (route-6: 98 at SS). A swap to a
-  faster flavour is all the ECO can do for a driver without moving cells.
+  wire41492/A), 35 at TT and 88 at FF (route-6: 98 at SS). 28 of the 31 at
+  SS are loads of one net, place25796 (BUFx10, SLVT) driving 103 RVT
+  inputs; the other three are the nets of wire35095, place24821 and
+  _150462_, all SLVT already. A faster flavour is all the ECO can give a
+  driver without moving cells, so the mend is buffering before detailed
+  routing, in a new layout run.
+- Clocks: clock slew up to 73.5 ps at TT against 60 ps on 4 of 25,271
+  register clock pins. The worst, tc_drain_ack's register, hangs on a
+  trunk net of the tree; the other three on two gated leaves.
 - Stage gates: core_clk misses the tree's (+43.5 ps against 60) and global
   route's (-37.2 ps against 50); it meets placement's (+78.5 against 75)
   and sign-off's.
 - Correlation: global route, read before the ECO, against the extraction
-  after it differs by up to 53.3 ps (5 endpoints beyond 50 ps), and M7's
-  capacitance by +10.2% against 10%. The 413 swaps lie between the two, and
+  after it differs by up to 53.3 ps (8 endpoints beyond 50 ps), and M7's
+  capacitance by +10.2% against 10%. The 427 swaps lie between the two, and
   their share of the difference was not measured.
-- Sign-off ended SIGNOFF FAIL after 5,953 s. Routing passes on route-7
-  (its only failing item was route-6's stale pending row, now removed).
-  Clocks, sdc, constrained and exceptions ended in ERROR: the timing audit
-  at SS had not finished after its 60-minute limit. It ran beside a clean
-  CI check and an ECO repair run, where route-6's finished in 49 minutes
-  alone, so these four checks, and with them clock slew (route-6: 61.3 ps
-  on 4 pins against 60 ps, its row kept), have no verdict on route-7.
-- `make signoff` has not run as one call on this RTL: the ECO's repair
-  stage has no content hash in the build folder (runs/route-7.rst), and the
-  stages before detailed routing ran in grt-19, so no one run from a clean
-  checkout measures the five-hour target.
+- `make signoff` has not run as one call from a clean checkout on this RTL:
+  the stages up to detailed routing ran in grt-19 and route-7, and the ECO
+  in its own `make eco` before it, so no one run measures the five-hour
+  target; the stages' own times add up to 6 h 48 min (Known weaknesses).
 
 Known weaknesses
 ----------------
@@ -378,13 +398,21 @@ Known weaknesses
 - Route-6's stages from synthesis to the final database took 13,653 s
   (3 h 48 min), 8,181 s of it in detailed routing. On the current RTL the
   stages to global route took 6,986 s in all (grt-19) and detailed routing 9,144
-  s (route-7); the ECO's repair about 23 minutes and its second session 76
-  s, since it routes nothing. Together with the final stage, the GDS and
-  sign-off this is about five hours, so a clean `make signoff` is near the
-  target and not measured.
+  s (route-7); the ECO's repair 1,533 s and its second session 75 s, since
+  it routes nothing, and `make signoff` after them 6,751 s (eco-6). These
+  add up to 24,489 s (6 h 48 min), over the five-hour target, though
+  never measured as one clean call.
 - The ECO can only swap threshold flavours. A slew miss whose driver is
   already SLVT, or a hold miss on a path whose cells are all RVT, stays,
-  as tc_drain_req's hold path and wire41492's slew do in route-7.
+  as the slew misses of eco-6 do. It leaves the clock tree's cells alone.
+  Sign-off reads tc_drain_req's hold path, whose cells are all RVT now,
+  at +2.0 ps.
+- Placement and global-route repair left one buffer, place25796, driving
+  103 inputs; the flow sets no fanout limit, and the slew margin of 20% at
+  global route did not hold for that net after extraction.
+- Each ECO repair round reads the extracted parasitics of both corners
+  again, and eco-6's repair session took 1,533 s; the swaps after the
+  resizer's setup repair check each candidate with a full slew report.
 - The flow's timer, after a swap, read an input port's net 15 ps short
   until the parasitics were estimated again (probe on grt-19). The ECO
   reads the extracted parasitics again at each round, but the setup
