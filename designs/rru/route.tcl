@@ -17,6 +17,19 @@ set congestion_iterations 100
 
 set slew_margin_percent 20
 set cap_margin_percent 20
+# Global route's estimate of a net with many loads read far below its
+# extraction: net25796 (one BUFx10 to 103 inputs) read 240.6 ps of slew at
+# the slow corner at global route and 383.5 ps in sign-off (eco-6), while the
+# estimates of smaller nets held. Repair at global route splits every signal
+# net of more loads than this; 74 nets of route-7 had more.
+set max_fanout 64
+# Register clock pins whose slew at the slow corner on global-route estimates
+# exceeds this are repaired at global route (flow/scripts/global_route.tcl).
+# Sign-off's typical corner read about 0.68 of that estimate on the gates'
+# leaves of route-7 with eco-6 (96.5 ps estimated, 64.5 ps signed off), and
+# its limit is 60 ps.
+set clock_sink_slew_ps 75
+set clock_gate_ladder {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set setup_margin_ps $setup_guard_band(global_route)
 set hold_margin_ps 10
 set max_utilization 75

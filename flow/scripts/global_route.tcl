@@ -65,12 +65,156 @@ save_congestion_images 5_1_grt
 estimate_parasitics -global_routing
 report_corner_timing 5_1_grt_before_repair
 
+# clock sinks
+# The clock pins of registers, in the database, each with its slew on the
+# current estimates. Macros and clock gates are left out.
+proc clock_sink_slews {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {^ICG} [master_of $inst]]} {
+      continue
+    }
+    lappend sinks $iterm [get_property $pin slew_max]
+  }
+  return $sinks
+}
+
+# The clock buffers on a clock net that drive a net of their own, and that
+# net for each.
+proc clock_buffer_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [master_of [$iterm getInst]]]} {
+      continue
+    }
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} {
+        lappend children [$out getNet]
+      }
+    }
+  }
+  return $children
+}
+
+# The nets below a trunk net that drive no clock buffer of their own.
+proc leaf_nets_below {net} {
+  set leaves {}
+  set front [clock_buffer_children $net]
+  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach child $front {
+      set below [clock_buffer_children $child]
+      if {[llength $below] == 0} {
+        lappend leaves $child
+      } else {
+        lappend next {*}$below
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+# The tree builder hung u_gate.u_drain.tc_drain_ack's register on a trunk net
+# (a BUFx16f to seven more clock buffers), and its clock pin read 73.5 ps of
+# slew at sign-off's typical corner (eco-6), more than any leaf's. A net with
+# fewer register pins than clock buffers that drive nets of their own is a
+# trunk: its registers go to the leaf net below it whose driver is nearest.
+proc move_registers_off_trunks {} {
+  set sinks [dict create]
+  foreach {iterm slew} [clock_sink_slews] {
+    dict set sinks $iterm 1
+  }
+  set moves {}
+  foreach iterm [dict keys $sinks] {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set children [llength [clock_buffer_children $net]]
+    if {$children == 0} {
+      continue
+    }
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[dict exists $sinks $load]} {
+        incr registers
+      }
+    }
+    if {$registers >= $children} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    set best ""
+    foreach leaf [leaf_nets_below $net] {
+      lassign [inst_centre [[driver_of $leaf] getInst]] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      fail "global route: [$inst getName] hangs on the trunk net [$net getName], which has no leaf net below it"
+    }
+    lappend moves $iterm $net $best $best_distance
+  }
+  foreach {iterm net leaf distance} $moves {
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "global route: %s moved from trunk net %s to leaf net %s, %.1f um from its driver" \
+      [[$iterm getInst] getName] [$net getName] [$leaf getName] $distance]
+  }
+  return [expr {[llength $moves] / 4}]
+}
+
+# Clock gates whose registers' clock pins read more slew than the limit take
+# the ladder's last size. Route-7's two gates that broke sign-off's limit
+# (ICGx2 to 2 registers, ICGx3 to 8) read 96.5 and 88.1 ps here, and no other
+# gate more than 72.7 ps.
+proc upsize_slow_clock_gates {limit_ps ladder} {
+  set gates [dict create]
+  foreach {iterm slew} [clock_sink_slews] {
+    if {$slew <= $limit_ps} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    set gate [$driver getInst]
+    set master [master_of $gate]
+    if {[lsearch -exact $ladder $master] < 0} {
+      puts [format "global route: %s reads %.1f ps of clock slew, driven by %s (%s), which is no clock gate" \
+        [[$iterm getInst] getName] $slew [$gate getName] $master]
+      continue
+    }
+    dict set gates [$gate getName] $master
+  }
+  set top [lindex $ladder end]
+  set upsized 0
+  dict for {name master} $gates {
+    if {$master eq $top} {
+      puts "global route: clock gate $name is $master already, the largest allowed"
+      continue
+    }
+    replace_cell [get_cells $name] $top
+    puts "global route: clock gate $name from $master to $top"
+    incr upsized
+  }
+  return $upsized
+}
+
 # repair on route estimates
 # Extraction of route-1 read slews up to 587 ps against the 320 ps limit, so
 # slew and load are repaired with a margin. Only the nets that repair and
 # legalization touch are routed again, because a second whole route lost the
 # slack that repair had reached (grt-6 and grt-7).
 global_route -start_incremental
+set moved [move_registers_off_trunks]
+set upsized [upsize_slow_clock_gates $clock_sink_slew_ps $clock_gate_ladder]
+puts "global route: $moved register clock pins moved off trunk nets, $upsized clock gates upsized"
+set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin_percent \
   -cap_margin $cap_margin_percent -max_utilization $max_utilization
 detailed_placement
@@ -95,7 +239,12 @@ repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps 
 unset_dont_use $buffers
 apply_dont_use
 
+# Timing and hold repair size and add cells after repair_design, and left 16
+# pins over the slew limit on these estimates in route-7 (up to 478 ps,
+# three of them still over it at sign-off): a second pass repairs them.
 global_route -start_incremental
+repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin_percent \
+  -cap_margin $cap_margin_percent -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_grt_repaired_congestion.rpt]
 
@@ -105,5 +254,13 @@ save_stage 5_1_grt
 
 estimate_parasitics -global_routing
 report_corner_timing 5_1_grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set worst {}
+foreach pin [all_registers -clock_pins] {
+  lappend worst [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+foreach pair [lrange [lsort -real -decreasing -index 0 $worst] 0 4] {
+  puts [format "global route: clock slew %.1f ps at %s" {*}$pair]
+}
 report_stage_timing 5_1_grt 50
 report_cells 5_1_grt
