@@ -19,10 +19,12 @@ set slew_margin_percent 20
 set cap_margin_percent 20
 # Global route's estimate of a net with many loads read far below its
 # extraction: net25796 (one BUFx10 to 103 inputs) read 240.6 ps of slew at
-# the slow corner at global route and 383.5 ps in sign-off (eco-6), while the
-# estimates of smaller nets held. Repair at global route splits every signal
-# net of more loads than this; 74 nets of route-7 had more.
-set max_fanout 64
+# the slow corner at global route and 383.5 ps in sign-off (eco-6). All but
+# three of the 90 pins over the slew limit in eco-6's sign-off, at any
+# corner, were loads of three such nets, of 103, 84 and 61 loads (a BUFx24
+# drove the last). Repair at global route splits every signal net of more
+# loads than this; 496 nets of route-7 had more.
+set max_fanout 48
 # Register clock pins whose slew at the slow corner on global-route estimates
 # exceeds this are repaired at global route (flow/scripts/global_route.tcl).
 # Sign-off's typical corner read about 0.68 of that estimate on the gates'
