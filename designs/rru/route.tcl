@@ -25,12 +25,14 @@ set cap_margin_percent 20
 # drove the last). Repair at global route splits every signal net of more
 # loads than this; 496 nets of route-7 had more.
 set max_fanout 48
-# Register clock pins whose slew at the slow corner on global-route estimates
-# exceeds this are repaired at global route (flow/scripts/global_route.tcl).
-# Sign-off's typical corner read about 0.68 of that estimate on the gates'
-# leaves of route-7 with eco-6 (96.5 ps estimated, 64.5 ps signed off), and
-# its limit is 60 ps.
-set clock_sink_slew_ps 75
+# Clock gates whose registers' clock pins read more slew than this on
+# global-route estimates, at either corner, take the ladder's largest size
+# (flow/scripts/global_route.tcl). It is sign-off's limit at the typical
+# corner. On route-7's global route the two small gates that broke that
+# limit in sign-off (up to 64.5 ps) read 96.5 and 88.1 ps, and six more
+# small gates read over 60 ps; the largest gates read up to 72.7 ps and
+# passed.
+set clock_sink_slew_ps 60
 set clock_gate_ladder {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set setup_margin_ps $setup_guard_band(global_route)
 set hold_margin_ps 10

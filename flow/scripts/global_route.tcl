@@ -173,8 +173,8 @@ proc move_registers_off_trunks {} {
 
 # Clock gates whose registers' clock pins read more slew than the limit take
 # the ladder's last size. Route-7's two gates that broke sign-off's limit
-# (ICGx2 to 2 registers, ICGx3 to 8) read 96.5 and 88.1 ps here, and no other
-# gate more than 72.7 ps.
+# (ICGx2 to 2 registers, ICGx3 to 8) read 96.5 and 88.1 ps on its saved
+# global route.
 proc upsize_slow_clock_gates {limit_ps ladder} {
   set gates [dict create]
   foreach {iterm slew} [clock_sink_slews] {
@@ -193,16 +193,29 @@ proc upsize_slow_clock_gates {limit_ps ladder} {
   }
   set top [lindex $ladder end]
   set upsized 0
+  set largest 0
   dict for {name master} $gates {
     if {$master eq $top} {
-      puts "global route: clock gate $name is $master already, the largest allowed"
+      incr largest
       continue
     }
     replace_cell [get_cells $name] $top
     puts "global route: clock gate $name from $master to $top"
     incr upsized
   }
+  puts "global route: $largest clock gates over the limit are $top already, the largest allowed"
   return $upsized
+}
+
+# The five register clock pins of most slew at either corner.
+proc report_clock_sink_slews {when} {
+  set worst {}
+  foreach pin [all_registers -clock_pins] {
+    lappend worst [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  foreach pair [lrange [lsort -real -decreasing -index 0 $worst] 0 4] {
+    puts [format "global route: clock slew %s the clock sink repair %.1f ps at %s" $when {*}$pair]
+  }
 }
 
 # repair on route estimates
@@ -210,10 +223,19 @@ proc upsize_slow_clock_gates {limit_ps ladder} {
 # slew and load are repaired with a margin. Only the nets that repair and
 # legalization touch are routed again, because a second whole route lost the
 # slack that repair had reached (grt-6 and grt-7).
+report_clock_sink_slews before
 global_route -start_incremental
-set moved [move_registers_off_trunks]
 set upsized [upsize_slow_clock_gates $clock_sink_slew_ps $clock_gate_ladder]
+set moved [move_registers_off_trunks]
 puts "global route: $moved register clock pins moved off trunk nets, $upsized clock gates upsized"
+detailed_placement
+global_route -end_incremental
+# The pins moved in the database leave the estimates inconsistent for
+# repair_design (EST-0104), so they are made again.
+estimate_parasitics -global_routing
+report_clock_sink_slews after
+
+global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin_percent \
   -cap_margin $cap_margin_percent -max_utilization $max_utilization
@@ -255,12 +277,6 @@ save_stage 5_1_grt
 estimate_parasitics -global_routing
 report_corner_timing 5_1_grt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set worst {}
-foreach pin [all_registers -clock_pins] {
-  lappend worst [list [get_property $pin slew_max] [get_full_name $pin]]
-}
-foreach pair [lrange [lsort -real -decreasing -index 0 $worst] 0 4] {
-  puts [format "global route: clock slew %.1f ps at %s" {*}$pair]
-}
+report_clock_sink_slews "at the end of"
 report_stage_timing 5_1_grt 50
 report_cells 5_1_grt
