@@ -50,25 +50,10 @@ proc save_congestion_images {stage} {
   }
 }
 
-pin_access
-set congestion_report [file join $report_dir 5_1_grt_congestion.rpt]
-if {[catch {global_route -congestion_iterations $congestion_iterations \
-               -congestion_report_file $congestion_report -verbose} message]} {
-  puts $message
-  global_route -allow_congestion -congestion_iterations 0 -congestion_report_file $congestion_report
-  save_congestion_images 5_1_grt_failed
-  save_stage 5_1_grt_failed
-  fail "global route overflows, see reports/5_1_grt_congestion.rpt and 5_1_grt_failed_congestion.png"
-}
-save_congestion_images 5_1_grt
-
-estimate_parasitics -global_routing
-report_corner_timing 5_1_grt_before_repair
-
 # clock sinks
-# The clock pins of registers, in the database, each with its slew on the
-# current estimates. Macros and clock gates are left out.
-proc clock_sink_slews {} {
+# The clock pins of registers, in the database, each with its timer pin.
+# Macros and clock gates are left out.
+proc clock_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -76,7 +61,7 @@ proc clock_sink_slews {} {
     if {[[$inst getMaster] isBlock] || [regexp {^ICG} [master_of $inst]]} {
       continue
     }
-    lappend sinks $iterm [get_property $pin slew_max]
+    lappend sinks $iterm $pin
   }
   return $sinks
 }
@@ -124,7 +109,7 @@ proc leaf_nets_below {net} {
 # trunk: its registers go to the leaf net below it whose driver is nearest.
 proc move_registers_off_trunks {} {
   set sinks [dict create]
-  foreach {iterm slew} [clock_sink_slews] {
+  foreach {iterm pin} [clock_sinks] {
     dict set sinks $iterm 1
   }
   set moves {}
@@ -177,7 +162,8 @@ proc move_registers_off_trunks {} {
 # global route.
 proc upsize_slow_clock_gates {limit_ps ladder} {
   set gates [dict create]
-  foreach {iterm slew} [clock_sink_slews] {
+  foreach {iterm pin} [clock_sinks] {
+    set slew [get_property $pin slew_max]
     if {$slew <= $limit_ps} {
       continue
     }
@@ -214,27 +200,37 @@ proc report_clock_sink_slews {when} {
     lappend worst [list [get_property $pin slew_max] [get_full_name $pin]]
   }
   foreach pair [lrange [lsort -real -decreasing -index 0 $worst] 0 4] {
-    puts [format "global route: clock slew %s the clock sink repair %.1f ps at %s" $when {*}$pair]
+    puts [format "global route: clock slew %s the gates are sized %.1f ps at %s" $when {*}$pair]
   }
 }
+
+# Registers leave trunk nets before the first global route, which then
+# routes them where they are. Edits made after the first estimate of
+# parasitics leave the estimates inconsistent for every later repair command
+# (EST-0104), even after estimate_parasitics is run again.
+set moved [move_registers_off_trunks]
+puts "global route: $moved register clock pins moved off trunk nets"
+
+pin_access
+set congestion_report [file join $report_dir 5_1_grt_congestion.rpt]
+if {[catch {global_route -congestion_iterations $congestion_iterations \
+               -congestion_report_file $congestion_report -verbose} message]} {
+  puts $message
+  global_route -allow_congestion -congestion_iterations 0 -congestion_report_file $congestion_report
+  save_congestion_images 5_1_grt_failed
+  save_stage 5_1_grt_failed
+  fail "global route overflows, see reports/5_1_grt_congestion.rpt and 5_1_grt_failed_congestion.png"
+}
+save_congestion_images 5_1_grt
+
+estimate_parasitics -global_routing
+report_corner_timing 5_1_grt_before_repair
 
 # repair on route estimates
 # Extraction of route-1 read slews up to 587 ps against the 320 ps limit, so
 # slew and load are repaired with a margin. Only the nets that repair and
 # legalization touch are routed again, because a second whole route lost the
 # slack that repair had reached (grt-6 and grt-7).
-report_clock_sink_slews before
-global_route -start_incremental
-set upsized [upsize_slow_clock_gates $clock_sink_slew_ps $clock_gate_ladder]
-set moved [move_registers_off_trunks]
-puts "global route: $moved register clock pins moved off trunk nets, $upsized clock gates upsized"
-detailed_placement
-global_route -end_incremental
-# The pins moved in the database leave the estimates inconsistent for
-# repair_design (EST-0104), so they are made again.
-estimate_parasitics -global_routing
-report_clock_sink_slews after
-
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin_percent \
@@ -267,6 +263,13 @@ apply_dont_use
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin_percent \
   -cap_margin $cap_margin_percent -max_utilization $max_utilization
+# Clock gates are sized last, since no repair command runs after a cell
+# swap in this session (EST-0104). A larger gate drives its registers a few
+# picoseconds earlier, which the ECO's hold repair on the routed database
+# sees.
+report_clock_sink_slews before
+set upsized [upsize_slow_clock_gates $clock_sink_slew_ps $clock_gate_ladder]
+puts "global route: $upsized clock gates upsized"
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_grt_repaired_congestion.rpt]
 
@@ -277,6 +280,6 @@ save_stage 5_1_grt
 estimate_parasitics -global_routing
 report_corner_timing 5_1_grt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_clock_sink_slews "at the end of"
+report_clock_sink_slews after
 report_stage_timing 5_1_grt 50
 report_cells 5_1_grt
