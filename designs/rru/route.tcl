@@ -17,18 +17,6 @@ set congestion_iterations 100
 
 set slew_margin_percent 20
 set cap_margin_percent 20
-# Global route's estimate of a net with many loads read far below its
-# extraction: net25796 (one BUFx10 to 103 inputs) read 240.6 ps of slew at
-# the slow corner at global route and 383.5 ps in sign-off (eco-6). All but
-# three of the 90 pins over the slew limit in eco-6's sign-off, at any
-# corner, were loads of three such nets, of 103, 84 and 61 loads (a BUFx24
-# drove the last). Repair at global route splits every signal net of more
-# loads than this whose driver keeps fanout_slack_ps of setup slack at the
-# slow corner (flow/scripts/global_route.tcl). 496 nets of route-7 had more
-# loads; at its global route 467 of them had 150 ps of slack or more, 29
-# less, and the three failing nets 95 to 141 ps.
-set max_fanout 48
-set fanout_slack_ps 60
 # Clock gates whose registers' clock pins read more slew than this on
 # global-route estimates, at either corner, take the ladder's largest size
 # (flow/scripts/global_route.tcl). It is sign-off's limit at the typical

@@ -193,36 +193,6 @@ proc upsize_slow_clock_gates {limit_ps ladder} {
   return $upsized
 }
 
-# Signal nets of more loads than the limit whose driver has less setup slack
-# than slack_ps, or no timed driver.
-proc large_critical_nets {limit slack_ps} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 <= $limit} {
-      continue
-    }
-    set driver [driver_of $net]
-    set slack -1e30
-    if {$driver ne ""} {
-      set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-      if {$pin ne ""} {
-        set slack [get_property $pin slack_max]
-      }
-    }
-    if {$slack eq ""} {
-      set slack -1e30
-    }
-    if {$slack eq "INF" || $slack >= $slack_ps} {
-      continue
-    }
-    lappend nets $net
-  }
-  return $nets
-}
-
 # The five register clock pins of most slew at either corner.
 proc report_clock_sink_slews {when} {
   set worst {}
@@ -288,23 +258,10 @@ apply_dont_use
 
 # Timing and hold repair size and add cells after repair_design, and left 16
 # pins over the slew limit on these estimates in route-7 (up to 478 ps,
-# three of them still over it at sign-off): a second pass repairs them. The
-# same pass splits the nets of more than max_fanout loads whose driver keeps
-# fanout_slack_ps of setup slack; the others are left whole, since splitting
-# every such net before timing repair took core_clk at the slow corner from
-# -37.2 to -146.7 ps after repair (grt-20).
+# three of them still over it at sign-off): a second pass repairs them.
 global_route -start_incremental
-set kept_whole [large_critical_nets $max_fanout $fanout_slack_ps]
-puts "global route: [llength $kept_whole] nets of more than $max_fanout loads kept whole, with less than $fanout_slack_ps ps of setup slack"
-foreach net $kept_whole {
-  $net setDoNotTouch 1
-}
-set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin_percent \
   -cap_margin $cap_margin_percent -max_utilization $max_utilization
-foreach net $kept_whole {
-  $net setDoNotTouch 0
-}
 # Clock gates are sized last, since no repair command runs after a cell
 # swap in this session (EST-0104). A larger gate drives its registers a few
 # picoseconds earlier, which the ECO's hold repair on the routed database
