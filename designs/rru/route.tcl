@@ -17,6 +17,8 @@ set congestion_iterations 100
 
 set slew_margin_percent 20
 set cap_margin_percent 20
+# the slew pass after timing and hold repair cuts no wire shorter than this
+set late_max_wire_length_um 1000
 # Clock gates whose registers' clock pins read more slew than this on
 # global-route estimates, at either corner, take the ladder's largest size
 # (flow/scripts/global_route.tcl). It is sign-off's limit at the typical

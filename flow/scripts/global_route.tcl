@@ -258,10 +258,13 @@ apply_dont_use
 
 # Timing and hold repair size and add cells after repair_design, and left 16
 # pins over the slew limit on these estimates in route-7 (up to 478 ps,
-# three of them still over it at sign-off): a second pass repairs them.
+# three of them still over it at sign-off): a second pass repairs the pins
+# over the limit itself. With the first pass's margins and wire length it
+# found 440 slew violations and 1,173 long wires, added 2,208 buffers and
+# took core_clk at SS from -146.7 to -201.7 ps (grt-20), so it has neither.
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length_um -slew_margin $slew_margin_percent \
-  -cap_margin $cap_margin_percent -max_utilization $max_utilization
+repair_design -max_wire_length $late_max_wire_length_um -slew_margin 0 -cap_margin 0 \
+  -max_utilization $max_utilization
 # Clock gates are sized last, since no repair command runs after a cell
 # swap in this session (EST-0104). A larger gate drives its registers a few
 # picoseconds earlier, which the ECO's hold repair on the routed database

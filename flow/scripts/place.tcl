@@ -12,6 +12,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length_um -max_utilization $max_utilization
 detailed_placement
 estimate_parasitics -placement
