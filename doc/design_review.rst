@@ -492,3 +492,18 @@ says so.
        setup margin at every signal pin of the cell.
      - eco-6 (runs/eco-6.rst): flow hold at FF from -0.1 to +5.1 ps,
        sign-off hold +2.0 ps at FF
+   * - 47
+     - Eco-6's sign-off missed slew on 31 pins at SS (88 at FF), 87 of the
+       90 at any corner on three nets of 61 to 103 loads built by placement
+       repair, which global route estimated at 55 to 72% of sign-off's
+       slew, and clock slew at TT on 4 register clock pins, one register on
+       a trunk net of the tree and the rest on two small gates.
+     - serious
+     - Placement repair splits nets of more than 48 loads; global route
+       moves registers off trunk nets before its first route, sizes gates
+       whose registers read over 60 ps to ICGx5 after its last repair, and
+       repairs pins still over the slew limit after hold repair. The same
+       fanout limit at global route, and a late slew pass with margins,
+       cost 64 to 165 ps of setup and were dropped.
+     - grt-20 and grt-21 (runs/grt-20.rst), judged at global route; not
+       routed, and not signed off

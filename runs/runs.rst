@@ -629,3 +629,15 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 19,815.6
      - 124,139
      - eco-6.rst
+   * - grt-20
+     - 099cd0c on grt-19's placement and tree
+     - global route: fanout limit 48 and a second slew pass with margins at
+       global route, registers off trunk nets, slow clock gates to ICGx5
+     - +78.5 / +43.5 / -201.7 (-156.8 before repair)
+     - 0 / 0 / -80,894.1
+     - n/a / +3.1 / +1.2
+     - 0
+     - n/a
+     - 20,428.5
+     - 127,307
+     - grt-20.rst

@@ -36,6 +36,13 @@ buffer, and the 60 ps clock slew at TT on 4 register clock pins (worst
 row that nothing fails under any more, is removed from signoff/pending, and
 what stays open is listed under Open.
 
+Since eco-6 the flow's placement and global-route stages have changed
+(commit b720309, runs/grt-20.rst) to mend the two missed limits before
+detailed routing, so a build of the current commit lays the block out
+anew. That layout has been taken to global route (grt-21) and not routed:
+no routed result or sign-off of the current flow exists yet, and the
+figures above are those of the flow at commit 892ecbe.
+
 Release 1.0 is commit e05b82d, whose `make signoff` run (route-4) is the
 one full call from a clean checkout: it took the frozen RTL through every
 stage, the GDS, the views and every check in 4 h 23 min on this machine
@@ -159,6 +166,21 @@ signoff/rru.toml doubles the tools' time-outs (patience 2), after which
 the timing audit at SS finished and passed. Sign-off passes hold at every
 corner (+2.0 ps at FF) and judges clock slew again: 73.5 ps at TT on the
 clock pin of tc_drain_ack's register, which hangs on a trunk net.
+
+The eleventh pass (runs/grt-20.rst) takes eco-6's two missed limits into
+the stages before detailed routing, judged at global route. An own timing
+run of eco-6's database with sign-off's typical views and the flow's
+extraction gave sign-off's figures exactly (35 slew misses, 73.487 ps of
+clock slew at TT). 87 of the 90 slew misses at any corner are loads of
+three nets of 61 to 103 loads built by placement repair, whose slew global
+route estimated at 55 to 72% of sign-off's. Placement repair now splits
+nets of more than 48 loads, ahead of every timing repair; global route
+moves registers off trunk nets of the tree before its first route (only
+tc_drain_ack's), sizes gates whose registers read over 60 ps to ICGx5
+after its last repair command (8 gates), and repairs pins still over the
+slew limit after hold repair. The same fanout limit at global route
+(grt-20) and a late slew pass with the first pass's margins cost 64 to
+165 ps of setup there, and were dropped. Grt-21 runs the current flow from placement to global route.
 
 RTL freeze
 ----------
@@ -328,10 +350,15 @@ route-7 with eco-6):
   inputs; the other three are the nets of wire35095, place24821 and
   _150462_, all SLVT already. A faster flavour is all the ECO can give a
   driver without moving cells, so the mend is buffering before detailed
-  routing, in a new layout run.
+  routing, in a new layout run. The flow of commit b720309 splits nets of
+  more than 48 loads at placement and repairs pins still over the limit
+  after global route's hold repair; judged at global route in grt-21, not
+  routed.
 - Clocks: clock slew up to 73.5 ps at TT against 60 ps on 4 of 25,271
   register clock pins. The worst, tc_drain_ack's register, hangs on a
-  trunk net of the tree; the other three on two gated leaves.
+  trunk net of the tree; the other three on two gated leaves. The flow of
+  commit b720309 moves such registers to a leaf net and sizes slow gates to
+  ICGx5 at global route; judged there in grt-21, not routed.
 - Stage gates: core_clk misses the tree's (+43.5 ps against 60) and global
   route's (-37.2 ps against 50); it meets placement's (+78.5 against 75)
   and sign-off's.
@@ -407,9 +434,17 @@ Known weaknesses
   as the slew misses of eco-6 do. It leaves the clock tree's cells alone.
   Sign-off reads tc_drain_req's hold path, whose cells are all RVT now,
   at +2.0 ps.
-- Placement and global-route repair left one buffer, place25796, driving
-  103 inputs; the flow sets no fanout limit, and the slew margin of 20% at
-  global route did not hold for that net after extraction.
+- In route-7, placement repair left three buffers driving 61 to 103
+  inputs, whose slew global route estimated at 55 to 72% of sign-off's, so
+  its slew margin of 20% did not hold for them. Placement now splits nets
+  of more than 48 loads (commit b720309); the estimate's error on large
+  nets stays, and no routed run has measured the split yet.
+- In one OpenROAD session, a cell swap or pin move made after the first
+  estimate of parasitics stops every later repair command (EST-0104), even
+  after the estimate is made again. Global route therefore moves registers
+  before its first route and sizes clock gates after its last repair, so
+  its own timing and hold repair do not see the larger gates; the ECO on
+  the routed database does.
 - Each ECO repair round reads the extracted parasitics of both corners
   again, and eco-6's repair session took 1,533 s; the swaps after the
   resizer's setup repair check each candidate with a full slew report.
