@@ -124,4 +124,37 @@ Commit b720309 in a build folder copied from route-7's, so synthesis,
 floorplan and the scan stages were up to date; global placement ran again,
 since designs/rru/place.tcl is one of its inputs.
 
-Not finished when this record was written.
+The fanout limit took placement's own repair from 6,733 to 7,392 buffers
+(535 fanout violations) and its timing repair from -66.5 to -285.1 ps at
+the start; placement ended at +58.2 ps, under its gate of 75 ps (grt-19:
++78.5), with one net of more than 48 loads left. The stages' figures on
+core_clk at SS, the flow's own reports:
+
+.. code-block:: text
+
+                                     grt-19 (route-7)         grt-21
+   placement, after repair           +78.5 ps                 +58.2 ps
+   tree, before / after repair       -250.0 / +43.5 ps        -270.8 / +37.0 ps
+   global route, before repair       -141.4 ps                -102.0 ps
+   first slew pass                   202 slew, 3,169 buffers  598 slew, 3,909 buffers
+   timing repair, start / end        -148.1 / -37.2 ps        -214.3 / -50.1 ps
+   hold buffers at global route      140                      163
+   late slew pass                    none                     10 nets, 12 buffers
+   end, core_clk SS                  -37.2 ps (38 failing,    -50.1 ps (84 failing,
+                                     TNS -215.6)              TNS -902.7)
+   end, hold at FF                   +10.0 ps                 +9.3 ps
+   pins over the slew limit (est.)   16, up to 478 ps         0
+   worst register clock slew (est.)  96.5 ps                  88.7 ps
+   overflow                          none                     none
+   cells, cell area                  124,139, 19,815.6 um2    125,638, 20,154.4 um2
+
+Global route took 3,978 s. The register move took tc_drain_ack to
+clknet_leaf_176_core_clk_regs as in the probe, and 8 gates went to ICGx5.
+The worst register clock pins on the estimate stay on one of them,
+u_control.u_ckpt.g_staging[5]'s field gate (icg_split3, 8 registers):
+120.7 ps before it was sized and 88.7 ps after, against 73.8 ps on the next
+leaf. On route-7 that leaf read 60.9 ps at TT in sign-off with an ICGx3, so
+it may still miss the 60 ps limit; a gate split across its registers
+would be the next mend. Setup at global route is 12.9 ps worse than
+route-7's, which eco-6's flavour swaps took from -36.3 to +10.0 ps.
+grt-21 has not been routed; its build folder is kept for detailed routing.

@@ -641,3 +641,15 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 20,428.5
      - 127,307
      - grt-20.rst
+   * - grt-21
+     - b720309
+     - placement to global route: fanout limit 48 at placement, the clock
+       sink repair and a late slew pass without margins at global route
+     - +58.2 / +37.0 / -50.1 (-102.0 before repair)
+     - 0 / 0 / -902.7
+     - n/a / +1.5 / +9.3
+     - 0
+     - n/a
+     - 20,154.4
+     - 125,638
+     - grt-20.rst

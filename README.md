@@ -180,7 +180,12 @@ tc_drain_ack's), sizes gates whose registers read over 60 ps to ICGx5
 after its last repair command (8 gates), and repairs pins still over the
 slew limit after hold repair. The same fanout limit at global route
 (grt-20) and a late slew pass with the first pass's margins cost 64 to
-165 ps of setup there, and were dropped. Grt-21 runs the current flow from placement to global route.
+165 ps of setup there, and were dropped. Grt-21, the current flow from placement to
+global route, ended at -50.1 ps on core_clk at SS (route-7's global route:
+-37.2 ps) with no pin over the slew limit on the estimate (route-7: 16)
+and no overflow; placement now misses its 75 ps gate at +58.2 ps, and one
+sized gate's leaf still reads 88.7 ps of clock slew on the estimate. It has
+not been routed.
 
 RTL freeze
 ----------
