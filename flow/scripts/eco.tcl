@@ -73,8 +73,14 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
   -skip_last_gasp -repair_tns $eco_repair_tns_percent -max_iterations $eco_repair_max_iterations -verbose
-set slew_swaps [flavour_slew_repair $eco_slew_rounds read_routed_parasitics]
 set port_hold_margin_ps [expr {$eco_hold_margin_ps + [port_reference_offset fast]}]
+# what the resizer left: failing paths' cells and registers, then the
+# capturing leaf's clock driver, then the drivers of slow clock pins
+set setup_swaps [flavour_setup_repair $port_hold_margin_ps $eco_setup_rounds read_routed_parasitics]
+set skew_swaps [flavour_skew_repair $eco_setup_margin_ps $port_hold_margin_ps $eco_skew_rounds read_routed_parasitics]
+set clock_slew_swaps [flavour_clock_slew_repair $eco_clock_slew_slow_ps $eco_setup_margin_ps $port_hold_margin_ps \
+                        $eco_clock_slew_rounds read_routed_parasitics]
+set slew_swaps [flavour_slew_repair $eco_slew_rounds read_routed_parasitics]
 set hold_swaps [flavour_hold_repair $eco_hold_margin_ps $port_hold_margin_ps $eco_setup_margin_ps $eco_hold_rounds read_routed_parasitics]
 read_routed_parasitics
 
@@ -109,7 +115,7 @@ set share [fastest_flavour_share]
 if {$share > $slvt_max_percent} {
   fail "eco: [format %.1f $share]% of logic cells in the fastest flavour, at most $slvt_max_percent% allowed"
 }
-puts "eco: $swapped cells changed flavour ($slew_swaps for slew, $hold_swaps for hold), no cell moved; [format %.1f $share]% of logic cells in the fastest flavour"
+puts "eco: $swapped cells changed flavour ($setup_swaps for setup after the resizer, $skew_swaps for skew, $clock_slew_swaps for clock slew, $slew_swaps for slew, $hold_swaps for hold), no cell moved; [format %.1f $share]% of logic cells in the fastest flavour"
 
 save_stage 5_3_eco_repair
 report_corner_timing 5_3_eco_repair

@@ -315,3 +315,270 @@ proc signal_nets_without_wires {} {
   }
   return $count
 }
+
+# whether a swap to the named twin keeps every wire (swap_flavour fails
+# the stage otherwise)
+proc twin_keeps_wires {inst twin} {
+  return [expr {[master_shapes [$inst getMaster]] eq [master_shapes [[ord::get_db] findMaster $twin]]}]
+}
+
+# worst hold slack, over both corners, of the paths through any signal pin
+# of an instance
+proc instance_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc pin_setup_slack {pin_name} {
+  set slack [get_property [get_pins $pin_name] slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+# The register instances whose clock pins a clock net drives.
+proc clock_net_registers {net} {
+  set regs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [lsearch -exact $regs $inst] < 0} {
+      lappend regs $inst
+    }
+  }
+  return $regs
+}
+
+# Worst setup and hold slack of each instance in a list, as a dict.
+proc slack_snapshot {insts} {
+  set snapshot [dict create]
+  foreach inst $insts {
+    dict set snapshot [$inst getName] [list [instance_setup_slack $inst] [instance_hold_slack $inst]]
+  }
+  return $snapshot
+}
+
+# A swap that moves the clock of registers keeps where no register on the
+# list has worse setup than before and below the setup margin, or worse
+# hold than before and below the hold margin, and no pin more breaks its
+# slew limit.
+proc registers_keep {block snapshot setup_margin hold_margin slew_pins} {
+  dict for {name slacks} $snapshot {
+    lassign $slacks setup hold
+    set inst [$block findInst $name]
+    set new_setup [instance_setup_slack $inst]
+    set new_hold [instance_hold_slack $inst]
+    if {$new_setup < min($setup, $setup_margin) - 1e-3 || $new_hold < min($hold, $hold_margin) - 1e-3} {
+      return 0
+    }
+  }
+  return [expr {[llength [slew_violator_pins]] <= $slew_pins}]
+}
+
+# Setup, after the resizer's threshold swap, which left cells of slower
+# flavours on route-8's failing paths and swapped no register there: every
+# cell of a path that still fails at the slow corner, its launching
+# and capturing registers among them, takes the next faster flavour where
+# the endpoint's slack improves, every path through the cell keeps the hold
+# margin (or its hold slack from before, if lower) and no pin more breaks
+# its slew limit; the swap is undone where not. Rounds as in the hold
+# repair.
+proc flavour_setup_repair {hold_margin max_rounds refresh} {
+  set block [ord::get_db_block]
+  set swaps 0
+  set tried [dict create]
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    {*}$refresh
+    set work {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      set names {}
+      foreach inst [path_instances $path_end] {
+        lappend names [$inst getName]
+      }
+      # the capturing register, whose setup time counts too
+      set capture [sta::sta_to_db_inst [get_cells -of_objects [get_pins $endpoint]]]
+      if {$capture ne "NULL" && ![[$capture getMaster] isBlock] && [lsearch -exact $names [$capture getName]] < 0} {
+        set names [linsert $names 0 [$capture getName]]
+      }
+      lappend work [list $endpoint $names]
+    }
+    if {[llength $work] == 0} {
+      break
+    }
+    set slew_pins [llength [slew_violator_pins]]
+    set round_swaps 0
+    foreach item $work {
+      lassign $item endpoint names
+      foreach name $names {
+        set inst [$block findInst $name]
+        set master_name [[$inst getMaster] getName]
+        set faster [flavour_step $master_name 1]
+        if {$faster eq "" || [dict exists $tried $name,$faster] || ![twin_keeps_wires $inst $faster]} {
+          continue
+        }
+        dict set tried $name,$faster 1
+        set before [pin_setup_slack $endpoint]
+        set hold_before [instance_hold_slack $inst]
+        swap_flavour $inst $faster
+        set after [pin_setup_slack $endpoint]
+        set hold_after [instance_hold_slack $inst]
+        if {$after <= $before || $hold_after < min($hold_before, $hold_margin) - 1e-3
+            || [llength [slew_violator_pins]] > $slew_pins} {
+          puts [format "eco: setup at %s: %s %s -> %s undone, endpoint %.1f -> %.1f ps, hold %.1f ps" \
+            $endpoint $name $master_name $faster $before $after $hold_after]
+          swap_flavour $inst $master_name
+          continue
+        }
+        incr round_swaps
+        puts [format "eco: setup at %s: %s %s -> %s, endpoint %.1f -> %.1f ps" $endpoint $name $master_name $faster $before $after]
+      }
+    }
+    incr swaps $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Setup by skew: the driver of a failing capturing register's clock net (a
+# leaf buffer or a clock gate) takes the next slower flavour, which clocks
+# that leaf's registers a little later, where the endpoint's slack improves
+# and every register of the leaf keeps its margins as registers_keep
+# judges; the swap is undone where not.
+proc flavour_skew_repair {setup_margin hold_margin max_rounds refresh} {
+  set block [ord::get_db_block]
+  set swaps 0
+  set tried [dict create]
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    {*}$refresh
+    set work {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      set capture [sta::sta_to_db_inst [get_cells -of_objects [get_pins $endpoint]]]
+      if {$capture eq "NULL" || [[$capture getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$capture getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [driver_of $net]
+        if {$driver ne ""} {
+          lappend work [list $endpoint [[$driver getInst] getName] [$net getName]]
+        }
+      }
+    }
+    if {[llength $work] == 0} {
+      break
+    }
+    set slew_pins [llength [slew_violator_pins]]
+    set round_swaps 0
+    foreach item $work {
+      lassign $item endpoint name net_name
+      set inst [$block findInst $name]
+      set master_name [[$inst getMaster] getName]
+      set slower [flavour_step $master_name -1]
+      if {$slower eq "" || [dict exists $tried $name,$slower] || ![twin_keeps_wires $inst $slower]} {
+        continue
+      }
+      dict set tried $name,$slower 1
+      set snapshot [slack_snapshot [clock_net_registers [$block findNet $net_name]]]
+      set before [pin_setup_slack $endpoint]
+      swap_flavour $inst $slower
+      set after [pin_setup_slack $endpoint]
+      if {$after <= $before || ![registers_keep $block $snapshot $setup_margin $hold_margin $slew_pins]} {
+        puts [format "eco: skew at %s: %s %s -> %s undone, endpoint %.1f -> %.1f ps" \
+          $endpoint $name $master_name $slower $before $after]
+        swap_flavour $inst $master_name
+        continue
+      }
+      incr round_swaps
+      puts [format "eco: skew at %s: %s %s -> %s, endpoint %.1f -> %.1f ps, %d registers on %s" \
+        $endpoint $name $master_name $slower $before $after [dict size $snapshot] $net_name]
+    }
+    incr swaps $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Clock slew: the driver of register clock pins whose slew at the slow
+# corner exceeds limit_ps takes the next faster flavour, where every
+# register on its net keeps its margins as registers_keep judges. The limit
+# is sign-off's clock slew limit, which holds at the typical corner, scaled
+# to the slow corner (designs/rru/eco.tcl).
+proc flavour_clock_slew_repair {limit_ps setup_margin hold_margin max_rounds refresh} {
+  set block [ord::get_db_block]
+  set swaps 0
+  set tried [dict create]
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    {*}$refresh
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit_ps} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set name [[$driver getInst] getName]
+      if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $slew} {
+        dict set drivers $name [list [$net getName] $slew]
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set slew_pins [llength [slew_violator_pins]]
+    set round_swaps 0
+    dict for {name item} $drivers {
+      lassign $item net_name slew
+      set inst [$block findInst $name]
+      set master_name [[$inst getMaster] getName]
+      set faster [flavour_step $master_name 1]
+      if {$faster eq "" || [dict exists $tried $name,$faster] || ![twin_keeps_wires $inst $faster]} {
+        continue
+      }
+      dict set tried $name,$faster 1
+      set snapshot [slack_snapshot [clock_net_registers [$block findNet $net_name]]]
+      swap_flavour $inst $faster
+      if {![registers_keep $block $snapshot $setup_margin $hold_margin $slew_pins]} {
+        puts [format "eco: clock slew %.1f ps on %s: %s %s -> %s undone" $slew $net_name $name $master_name $faster]
+        swap_flavour $inst $master_name
+        continue
+      }
+      incr round_swaps
+      puts [format "eco: clock slew %.1f ps on %s: %s %s -> %s, %d registers" $slew $net_name $name $master_name $faster [dict size $snapshot]]
+    }
+    incr swaps $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
