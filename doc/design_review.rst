@@ -505,5 +505,21 @@ says so.
        repairs pins still over the slew limit after hold repair. The same
        fanout limit at global route, and a late slew pass with margins,
        cost 64 to 165 ps of setup and were dropped.
-     - grt-20 and grt-21 (runs/grt-20.rst), judged at global route; not
-       routed, and not signed off
+     - grt-20 and grt-21 (runs/grt-20.rst), judged at global route;
+       route-8 with eco-7 (runs/route-8.rst): no slew miss in sign-off,
+       clock slew up to 72.8 ps at TT on 7 pins
+   * - 48
+     - Route-8's ECO stopped at -22.6 ps on core_clk at SS: the resizer's
+       threshold swap left slower cells on the free-token search and
+       swapped no register, and the capturing register there is clocked 63
+       ps before the launching one. Clock slew at TT missed on two ICGx5
+       gates, one of them driving a register 34 um away.
+     - serious
+     - After the resizer the ECO gives failing paths' cells and capturing
+       registers a faster flavour, the capturing leaf's driver a slower
+       one, and gates over the clock slew limit a faster one, each where
+       hold and the other registers' margins allow. The far register
+       needs a move or a split gate before detailed routing (open).
+     - eco-8 (runs/route-8.rst): setup -1.6 ps on 2 endpoints in sign-off's
+       slack check, one clock pin over the limit (69.7 ps) in an own
+       timing run; not signed off

@@ -653,3 +653,39 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 20,154.4
      - 125,638
      - grt-20.rst
+   * - route-8
+     - a00909f (b720309's flow) on grt-21's database
+     - detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations after iteration 5 (7,328 s, 47.1 GB)
+     - 20,154.4
+     - 125,638
+     - route-8.rst
+   * - eco-7
+     - a00909f on route-8's database
+     - flavour ECO (423 swaps), final stage, GDS and ``make signoff``
+     - -22.6 (flow's extraction; -70.9 before the ECO); sign-off -22.6 at
+       SS in func, 7 endpoints
+     - -33.3
+     - +2.3 (flow); +4.3 at FF in sign-off
+     - 0
+     - 0 router violations; DRC and LVS pass in sign-off
+     - 20,154.4
+     - 125,638
+     - route-8.rst
+   * - eco-8
+     - 2dfb0c4 on route-8's database
+     - flavour ECO with own setup, skew and clock slew swaps (440 swaps),
+       final stage, GDS and a sign-off run
+     - -1.6 (flow's extraction); sign-off's slack check -1.6 at SS, 2
+       endpoints
+     - -1.9
+     - +2.3 (flow)
+     - 0
+     - no wire touched; DRC and LVS pass in sign-off
+     - 20,154.4
+     - 125,638
+     - route-8.rst

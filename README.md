@@ -11,43 +11,43 @@ block is one flat level, `rru`, on ASAP7: 850 MHz, 48 channels, about 95,000
 cells and ten SRAMs, built with OpenROAD-flow-scripts for synthesis and the
 project's own Tcl stages after it.
 
-![routed block, route-7 with eco-6](runs/images/route-7.png)
+![routed block, route-8 with eco-7](runs/images/route-8.png)
 
 The block is **not signed off**. The current RTL (commit 6fec9bc, with the
 five core reset and commit repairs of 78becbb and the discard queue's
-handoff) has been placed and routed in run route-7 (runs/route-7.rst),
-repaired by the ECO of commit 892ecbe (eco-6) and judged by the sign-off
-command in `make signoff` at that commit (runs/eco-6.rst), from whose
-figures this README's status comes unless a row says otherwise. Every stage
-up to detailed routing read commit 6fec9bc (grt-19's build folder,
-continued), and `make eco` and then `make signoff` ran at commit 892ecbe
-in that folder, so it was one `make signoff` call after the ECO, not one
-from a clean checkout.
+handoff) has been laid out by the flow of commit b720309 from global
+placement to global route (grt-21, runs/grt-20.rst), routed in run
+route-8, repaired by that flow's ECO (eco-7) and judged by the sign-off
+command in `make signoff` at commit a00909f, whose flow is b720309's
+(runs/route-8.rst); this README's status comes from that run unless a row
+says otherwise. `make gds` and then `make signoff` continued grt-21's
+build folder, so the run was not one call from a clean checkout.
 
-The ECO only swaps cells between threshold flavours, so every wire stays
-as route-7's router left it (no violation). Setup on core_clk at SS is
-+10.0 ps on the flow's extraction, and sign-off passes setup and hold at
-every corner in both modes (hold +2.0 ps at FF). LVS, DRC, gate-level
+Route-8 routed with no violation, and the ECO swaps cells only between
+threshold flavours, so every wire stays as the router left it. Sign-off
+passes slew at every corner (eco-6: 31 pins over the limit at SS), hold
+at every corner in both modes (+4.3 ps at FF), LVS, DRC, gate-level
 simulation, the comparison with the RTL, power, IR drop, routing and the
-timing audit (sdc, constrained, exceptions) pass. Two limits are missed:
-the 320 ps slew limit on 31 pins at SS (88 at FF), 28 of them loads of one
-buffer, and the 60 ps clock slew at TT on 4 register clock pins (worst
-73.5 ps). Sign-off ended with SIGNOFF FAIL; its only failing item, the hold
-row that nothing fails under any more, is removed from signoff/pending, and
-what stays open is listed under Open.
+timing audit (sdc, constrained, exceptions). Two limits are missed: setup
+on core_clk at SS in the functional mode, -22.6 ps on 7 of 53,087
+endpoints, and the 60 ps clock slew at TT on 7 register clock pins (worst
+72.8 ps). Sign-off ended with SIGNOFF FAIL; the slew row of
+signoff/pending, under which nothing fails any more, is removed, and what
+stays open is listed under Open.
 
-Since eco-6 the flow's placement and global-route stages have changed
-(commit b720309, runs/grt-20.rst) to mend the two missed limits before
-detailed routing, so a build of the current commit lays the block out
-anew. That layout has been taken to global route (grt-21) and not routed:
-no routed result or sign-off of the current flow exists yet, and the
-figures above are those of the flow at commit 892ecbe.
+Commit 2dfb0c4 gives the ECO its own setup, skew and clock slew swaps
+after the resizer's (eco-8). On route-8's routed database, in a folder of
+its own, sign-off's slack check reads -1.6 ps at SS on 2 endpoints, and an
+own timing run with sign-off's typical views reads one register clock pin
+over 60 ps at TT: u_ckpt g_staging[5].field_value[1] at 69.7 ps, a
+register 34 um from its clock gate, which no flavour swap mends. Eco-8's
+sign-off run had not finished when this was written, so it has no verdict.
 
 Release 1.0 is commit e05b82d, whose `make signoff` run (route-4) is the
 one full call from a clean checkout: it took the frozen RTL through every
 stage, the GDS, the views and every check in 4 h 23 min on this machine
 (15 cores, 48 GB), and ended with SIGNOFF FAIL. The passes below record
-the work from there to eco-6.
+the work from there to route-8.
 
 Since release 1.0
 -----------------
@@ -187,6 +187,22 @@ and no overflow; placement now misses its 75 ps gate at +58.2 ps, and one
 sized gate's leaf still reads 88.7 ps of clock slew on the estimate. It has
 not been routed.
 
+The twelfth pass (runs/route-8.rst) routes grt-21 and signs it off.
+Detailed routing (route-8) converged after iteration 5 with no violation,
+in 7,328 s at a peak of 47.1 GB. The ECO (eco-7) started from -70.9 ps on
+core_clk at SS (route-7: -36.3 ps), and the resizer's threshold swap
+stopped at -22.6 ps on the free-token search, whose capturing register is
+clocked 63 ps before its launching one. Sign-off passes slew at every
+corner and hold, and misses setup (7 endpoints) and clock slew at TT (7
+pins, 72.8 ps at g_staging[5].field_value[1]). Own timing runs with
+sign-off's views and the flow's extraction gave sign-off's setup and clock
+slew to 0.01 ps. Commit 2dfb0c4 adds the ECO's own swaps: failing paths'
+cells and capturing registers to a faster flavour, the capturing leaf's
+driver to a slower one, and slow clock gates to a faster one, each where
+the other registers keep their margins. On route-8's database (eco-8) they
+reached -1.6 ps on 2 endpoints in sign-off's slack check and one clock pin
+over the limit in the own timing run.
+
 RTL freeze
 ----------
 
@@ -273,24 +289,24 @@ twelve runs also run at 64 channels against a copy of the RTL
 Targets and results
 -------------------
 
-| Target | Specification | Measured (route-4) | route-6 (234a081, no ECO) | route-7 with eco-6 (6fec9bc routed, ECO at 892ecbe) |
+| Target | Specification | Measured (route-4) | route-7 with eco-6 (6fec9bc routed, ECO at 892ecbe) | route-8 with eco-7 (b720309's flow; make signoff at a00909f) |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | placed +66.8 ps; after the tree +0.3 ps; global route -122.4 ps; extracted -140.2 ps, 1,969 endpoints, TNS -68.2 ns; sign-off -140.2 ps on 1,969 of 52,399 endpoints (shift +969.7 ps) | placed +66.3 ps; after the tree +30.6 ps; global route -20.0 ps; sign-off -36.7 ps on 612 of 52,503 endpoints, TNS -5.6 ns | placed +78.5 ps; after the tree +43.5 ps; global route -37.2 ps; extracted -36.3 ps before the ECO and +10.0 ps after it; sign-off passes setup at SS, TT and FF in func and shift |
-| Fabric clock | 1.0 GHz | extracted +153.9 ps | extracted +179.0 ps | extracted +171.4 ps |
-| Register port clock | 100 MHz | extracted +5,721.2 ps | extracted +5,711.0 ps | extracted +5,753.2 ps |
-| Hold | no negative slack at FF and SS | extracted: FF core_clk -6.1 ps, fab_clk +10.4 ps, reg_clk +9.9 ps; SS +15.6 ps | FF core_clk -2.2 ps (one macro write-data pin), fab_clk +10.4 ps, reg_clk +8.7 ps; SS +23.6 ps | sign-off passes at SS, TT and FF in func and shift: FF +2.0 ps (tc_drain_req into u_gate.u_drain.request); flow's extraction FF core_clk +5.1 ps, fab_clk +11.5 ps, reg_clk +13.7 ps; SS +21.6 ps |
-| Routing | zero router violations, no overflow | global route without overflow; 10 router violations after iteration 25 (3 after iteration 24), all at one macro pin edge | global route without overflow after 13 iterations; 2 router violations after iteration 25 | global route without overflow; 0 router violations after iteration 11; sign-off's routing check passes |
-| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no marker outside the 16 rules that stock blocks break (45,362 markers there, 98 of 486 windows read); LVS (trace of metal and vias to the cells' pins, the kit has no deck): 3 shorts, at the router violations | DRC passes; LVS trace clean | DRC passes (3 of 3); LVS passes (7 of 7) |
-| Electrical | Liberty and SDC limits; clock slew at register pins 60 ps at TT | slew over 320 ps on 327 pins at SS (worst 560.8 ps), no capacitance miss; clock slew up to 121.2 ps at TT on 61 of 24,966 register clock pins; port skew 90.7 ps against 58.8 ps on 32 port registers | slew over 320 ps on 98 pins at SS (worst 414.7 ps); clock slew 61.3 ps at TT on 4 register clock pins; port skew passes | slew over 320 ps on 31 pins at SS (worst 383.5 ps at wire41492/A), 35 at TT, 88 at FF; no capacitance miss; clock slew up to 73.5 ps at TT on 4 of 25,271 register clock pins; port skew passes |
-| Stage guard bands | 75, 60, 50 and 0 ps | core_clk +66.8, +0.3, -122.4 and -140.2 ps: all four missed; fab_clk and reg_clk meet all four | core_clk +66.3, +30.6, -20.0 and -36.7 ps: all four missed | core_clk +78.5, +43.5, -37.2 and +10.0 ps: tree and global route missed |
-| Correlation | 50 ps on the 500 worst endpoints, 10% per layer on M2 to M7 | global route +22.2 ps above extraction on average (deviation 11.7 ps), largest +49.8 ps, none beyond 50 ps; capacitance from -3.2% (M6) to +7.6% (M2) | global route +16.8 ps above extraction on average (deviation 8.4 ps), largest +45.6 ps, none beyond 50 ps; capacitance from -5.5% (M6) to +7.4% (M7) | global route (before the ECO) 7.2 ps below extraction (after it) on average, deviation 16.6 ps, largest +53.3 ps, 8 endpoints beyond 50 ps; capacitance -6.2% (M6) to +10.2% (M7, over its 10%) |
-| IR drop | 3% per rail at 1.5 mW per SRAM | VDD 0.92% (6.45 mV), VSS 1.50% (10.5 mV) at 79.3 mW on the workload (TT), static, from the 108 M9 pin shapes of each rail | VDD 1.00% (6.99 mV), VSS 1.13% (7.91 mV), static | VDD 0.99% (6.91 mV), VSS 1.43% (9.98 mV), static |
-| SLVT share | at most 35% of instances | 8.4% of logic cells (9,181) | 9.0% of logic cells (10,585) | 8.6% of logic cells (10,614) |
-| Sustained write rate | at least 54.0 GB/s | 54.40 GB/s (bench, `+test=workload`) | 54.4 GB/s | bench passes (sign-off's bench check) |
-| Miss to REWIND | at most 8 core cycles | 5 cycles (bench, `+test=miss_burst`) | 5 cycles | bench passes (sign-off's bench check) |
-| Outline | 1.5 wide by 1 high, fixed at freeze | die 261.684 x 174.420 um, core 259.524 x 172.260 um, 51.9% at the floorplan, 56.2% of the rows after global route | same die and core, 52.2% at the floorplan, 59.3% of the rows after global route | same die and core, 53.75% at the floorplan, 60.9% after the ECO |
-| Cells | ceiling 96,000 at synthesis | 95,982 at synthesis (13,988.6 um2); 108,807 placed and routed with buffers, tree and hold cells | 96,827 at synthesis (14,136.0 um2); 118,079 placed and routed | 103,102 at synthesis (14,791.4 um2); 124,139 placed and routed (19,815.6 um2) |
-| make signoff | within 5 h from a clean checkout | 4 h 23 min (see above) | not one call (see Since release 1.0) | 6,751 s for `make signoff` after `make eco` in grt-19's continued folder, not from a clean checkout (see the tenth pass) |
+| Core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | placed +66.8 ps; after the tree +0.3 ps; global route -122.4 ps; extracted -140.2 ps, 1,969 endpoints, TNS -68.2 ns; sign-off -140.2 ps on 1,969 of 52,399 endpoints (shift +969.7 ps) | placed +78.5 ps; after the tree +43.5 ps; global route -37.2 ps; extracted -36.3 ps before the ECO and +10.0 ps after it; sign-off passes setup at SS, TT and FF in func and shift | placed +58.2 ps; after the tree +37.0 ps; global route -50.1 ps; extracted -70.9 ps before the ECO and -22.6 ps after it; sign-off -22.6 ps at SS in func on 7 of 53,087 endpoints (TNS -33.3 ps), passes TT, FF and shift; eco-8 (ECO of 2dfb0c4 on the same routed database): sign-off -1.6 ps at SS on 2 endpoints |
+| Fabric clock | 1.0 GHz | extracted +153.9 ps | extracted +171.4 ps | extracted +168.4 ps |
+| Register port clock | 100 MHz | extracted +5,721.2 ps | extracted +5,753.2 ps | extracted +5,753.0 ps |
+| Hold | no negative slack at FF and SS | extracted: FF core_clk -6.1 ps, fab_clk +10.4 ps, reg_clk +9.9 ps; SS +15.6 ps | sign-off passes at SS, TT and FF in func and shift: FF +2.0 ps (tc_drain_req into u_gate.u_drain.request); flow's extraction FF core_clk +5.1 ps, fab_clk +11.5 ps, reg_clk +13.7 ps; SS +21.6 ps | sign-off passes at SS, TT and FF in func and shift: FF +4.3 ps; flow's extraction FF core_clk +2.3 ps, fab_clk +11.0 ps, reg_clk +14.6 ps; SS +21.6 ps |
+| Routing | zero router violations, no overflow | global route without overflow; 10 router violations after iteration 25 (3 after iteration 24), all at one macro pin edge | global route without overflow; 0 router violations after iteration 11; sign-off's routing check passes | global route without overflow; 0 router violations after iteration 5; sign-off's routing check passes |
+| DRC, LVS | no class of error beyond a stock block's; clean | DRC: no marker outside the 16 rules that stock blocks break (45,362 markers there, 98 of 486 windows read); LVS (trace of metal and vias to the cells' pins, the kit has no deck): 3 shorts, at the router violations | DRC passes (3 of 3); LVS passes (7 of 7) | DRC passes (3 of 3); LVS passes (7 of 7) |
+| Electrical | Liberty and SDC limits; clock slew at register pins 60 ps at TT | slew over 320 ps on 327 pins at SS (worst 560.8 ps), no capacitance miss; clock slew up to 121.2 ps at TT on 61 of 24,966 register clock pins; port skew 90.7 ps against 58.8 ps on 32 port registers | slew over 320 ps on 31 pins at SS (worst 383.5 ps at wire41492/A), 35 at TT, 88 at FF; no capacitance miss; clock slew up to 73.5 ps at TT on 4 of 25,271 register clock pins; port skew passes | no pin over the slew limit at any corner; no capacitance miss; clock slew up to 72.8 ps at TT on 7 of 25,271 register clock pins (eco-8, own timing run: 1 pin, 69.7 ps); port skew passes |
+| Stage guard bands | 75, 60, 50 and 0 ps | core_clk +66.8, +0.3, -122.4 and -140.2 ps: all four missed; fab_clk and reg_clk meet all four | core_clk +78.5, +43.5, -37.2 and +10.0 ps: tree and global route missed | core_clk +58.2, +37.0, -50.1 and -22.6 ps: all four missed |
+| Correlation | 50 ps on the 500 worst endpoints, 10% per layer on M2 to M7 | global route +22.2 ps above extraction on average (deviation 11.7 ps), largest +49.8 ps, none beyond 50 ps; capacitance from -3.2% (M6) to +7.6% (M2) | global route (before the ECO) 7.2 ps below extraction (after it) on average, deviation 16.6 ps, largest +53.3 ps, 8 endpoints beyond 50 ps; capacitance -6.2% (M6) to +10.2% (M7, over its 10%) | global route (before the ECO) 11.7 ps below extraction (after it) on average, deviation 17.4 ps, largest -53.6 ps, 3 endpoints beyond 50 ps; capacitance -6.3% (M6) to +5.2% (M7) |
+| IR drop | 3% per rail at 1.5 mW per SRAM | VDD 0.92% (6.45 mV), VSS 1.50% (10.5 mV) at 79.3 mW on the workload (TT), static, from the 108 M9 pin shapes of each rail | VDD 0.99% (6.91 mV), VSS 1.43% (9.98 mV), static | VDD 0.99% (6.91 mV), VSS 1.42% (9.92 mV), static; power 82.99 mW |
+| SLVT share | at most 35% of instances | 8.4% of logic cells (9,181) | 8.6% of logic cells (10,614) | 8.3% of logic cells (10,488) |
+| Sustained write rate | at least 54.0 GB/s | 54.40 GB/s (bench, `+test=workload`) | bench passes (sign-off's bench check) | bench passes (sign-off's bench check) |
+| Miss to REWIND | at most 8 core cycles | 5 cycles (bench, `+test=miss_burst`) | bench passes (sign-off's bench check) | bench passes (sign-off's bench check) |
+| Outline | 1.5 wide by 1 high, fixed at freeze | die 261.684 x 174.420 um, core 259.524 x 172.260 um, 51.9% at the floorplan, 56.2% of the rows after global route | same die and core, 53.75% at the floorplan, 60.9% after the ECO | same die and core, 53.75% at the floorplan, 61.6% after the ECO |
+| Cells | ceiling 96,000 at synthesis | 95,982 at synthesis (13,988.6 um2); 108,807 placed and routed with buffers, tree and hold cells | 103,102 at synthesis (14,791.4 um2); 124,139 placed and routed (19,815.6 um2) | 103,102 at synthesis (14,791.4 um2); 125,638 placed and routed (20,154.4 um2) |
+| make signoff | within 5 h from a clean checkout | 4 h 23 min (see above) | 6,751 s for `make signoff` after `make eco` in grt-19's continued folder, not from a clean checkout (see the tenth pass) | 5,568 s for `make signoff` after `make gds` in grt-21's continued folder; the stages' own times add up to 6 h 3 min, not from a clean checkout |
 
 Status
 ------
@@ -321,8 +337,8 @@ Closed, each from route-4 unless stated:
   of logic cells) and the correlation (none of the 500 worst endpoints beyond
   50 ps, every layer within 10%). Each own check fails on its planted bad
   input (`make check-cases`, in CI).
-- runs/signoff.csv, written by `signoff run --record` in eco-6 (16
-  figures; power 82.95 mW, hold +2.0 ps).
+- runs/signoff.csv, written by `signoff run --record` in route-8 with
+  eco-7 (16 figures; power 82.99 mW, setup -22.6 ps, hold +4.3 ps).
 - In route-6: the comparison of the netlist with the RTL and the LVS trace
   of the GDS (clean, so their rows of signoff/pending are removed), DRC,
   gate-level simulation, the scan shift of every chain, the final checks
@@ -346,35 +362,45 @@ Closed, each from route-4 unless stated:
   8.6%) and the bad-input cases pass. The hold row of signoff/pending is
   removed.
 
-Open (each stands in signoff/pending with its figure and cause, from
-route-7 with eco-6):
+- In route-8 with eco-7 (runs/route-8.rst), on the current RTL and the
+  flow of commit b720309: detailed routing with no violation; no pin over
+  the slew limit at any corner in either mode, so the slew row of
+  signoff/pending is removed; hold at every corner in both modes (+4.3 ps
+  at FF); and in sign-off lock, design, size, structure, bench, placement,
+  crossings, equiv, coverage, grid, LVS, gate-level simulation (24 of 24),
+  power (82.99 mW), DRC, mutants, macros, parasitics, corners, routing, IR
+  drop (VDD 0.99%, VSS 1.42%), sdc, constrained, exceptions, goals and the
+  comparison with the RTL. The views with their read-back, the scan shift
+  of every chain, the four-state reset run, the floorplan check, the final
+  checks (SLVT 8.3%) and the bad-input cases pass.
 
-- Electrical: 31 pins over the 320 ps slew limit at SS (worst 383.5 ps at
-  wire41492/A), 35 at TT and 88 at FF (route-6: 98 at SS). 28 of the 31 at
-  SS are loads of one net, place25796 (BUFx10, SLVT) driving 103 RVT
-  inputs; the other three are the nets of wire35095, place24821 and
-  _150462_, all SLVT already. A faster flavour is all the ECO can give a
-  driver without moving cells, so the mend is buffering before detailed
-  routing, in a new layout run. The flow of commit b720309 splits nets of
-  more than 48 loads at placement and repairs pins still over the limit
-  after global route's hold repair; judged at global route in grt-21, not
-  routed.
-- Clocks: clock slew up to 73.5 ps at TT against 60 ps on 4 of 25,271
-  register clock pins. The worst, tc_drain_ack's register, hangs on a
-  trunk net of the tree; the other three on two gated leaves. The flow of
-  commit b720309 moves such registers to a leaf net and sizes slow gates to
-  ICGx5 at global route; judged there in grt-21, not routed.
-- Stage gates: core_clk misses the tree's (+43.5 ps against 60) and global
-  route's (-37.2 ps against 50); it meets placement's (+78.5 against 75)
-  and sign-off's.
+Open (each stands in signoff/pending with its figure and cause, from
+route-8 with eco-7):
+
+- Setup: -22.6 ps on core_clk at SS in the functional mode, on 7 of
+  53,087 endpoints, the worst through the free-token search into
+  free_token[2], whose capturing register is clocked 63 ps before its
+  launching one. The ECO of commit 2dfb0c4 (eco-8) reaches -1.6 ps on 2
+  endpoints on route-8's database in sign-off's slack check; the rest of
+  that sign-off run had not finished when this was written.
+- Clocks: clock slew up to 72.8 ps at TT against 60 ps on 7 of 25,271
+  register clock pins, behind two ICGx5 gates. Eco-8 gives six gates a
+  faster flavour and leaves one pin over the limit in an own timing run,
+  u_ckpt g_staging[5].field_value[1] at 69.7 ps, a register 34 um from its
+  gate: it must move toward the gate, or the gate be split, before
+  detailed routing.
+- Stage gates: core_clk misses all four, +58.2 ps placed against 75,
+  +37.0 ps after the tree against 60, -50.1 ps at global route against 50
+  and -22.6 ps at sign-off against 0.
 - Correlation: global route, read before the ECO, against the extraction
-  after it differs by up to 53.3 ps (8 endpoints beyond 50 ps), and M7's
-  capacitance by +10.2% against 10%. The 427 swaps lie between the two, and
-  their share of the difference was not measured.
-- `make signoff` has not run as one call from a clean checkout on this RTL:
-  the stages up to detailed routing ran in grt-19 and route-7, and the ECO
-  in its own `make eco` before it, so no one run measures the five-hour
-  target; the stages' own times add up to 6 h 48 min (Known weaknesses).
+  after it differs by up to -53.6 ps (3 endpoints beyond 50 ps); every
+  layer's capacitance is within 10%. The 423 swaps lie between the two,
+  and their share of the difference was not measured.
+- `make signoff` has not run as one call from a clean checkout on this RTL
+  and flow: global route and the stages before it ran in grt-21, and
+  `make gds` before `make signoff` continued that folder, so no one run
+  measures the five-hour target; the stages' own times add up to 6 h 3 min
+  (Known weaknesses).
 
 Known weaknesses
 ----------------
@@ -428,22 +454,25 @@ Known weaknesses
   needed M6's global-route reserve lowered from 0.15 to 0.10 to route
   without overflow over the checkpoint pair.
 - Route-6's stages from synthesis to the final database took 13,653 s
-  (3 h 48 min), 8,181 s of it in detailed routing. On the current RTL the
-  stages to global route took 6,986 s in all (grt-19) and detailed routing 9,144
-  s (route-7); the ECO's repair 1,533 s and its second session 75 s, since
-  it routes nothing, and `make signoff` after them 6,751 s (eco-6). These
-  add up to 24,489 s (6 h 48 min), over the five-hour target, though
-  never measured as one clean call.
+  (3 h 48 min), 8,181 s of it in detailed routing. On the current RTL and
+  flow the stages to global route took 7,131 s in all (grt-21), detailed
+  routing 7,328 s (route-8), the ECO's repair 1,395 s and its second
+  session 83 s, since it routes nothing, the final stage and the GDS 306 s,
+  and `make signoff` after them 5,568 s. These add up to 21,811 s (6 h 3
+  min), over the five-hour target, though never measured as one clean
+  call.
 - The ECO can only swap threshold flavours. A slew miss whose driver is
   already SLVT, or a hold miss on a path whose cells are all RVT, stays,
-  as the slew misses of eco-6 do. It leaves the clock tree's cells alone.
-  Sign-off reads tc_drain_req's hold path, whose cells are all RVT now,
-  at +2.0 ps.
+  as the slew misses of eco-6 did. Of the clock tree it swaps only the
+  driver of a failing capturing register's leaf (to a slower flavour) and
+  gates over the clock slew limit (to a faster one), each where every
+  register on the net keeps its margins; a clock pin whose wire sets its
+  slew, as field_value[1]'s in route-8, stays.
 - In route-7, placement repair left three buffers driving 61 to 103
   inputs, whose slew global route estimated at 55 to 72% of sign-off's, so
   its slew margin of 20% did not hold for them. Placement now splits nets
-  of more than 48 loads (commit b720309); the estimate's error on large
-  nets stays, and no routed run has measured the split yet.
+  of more than 48 loads (commit b720309), and route-8 has no pin over the
+  limit in sign-off; the estimate's error on large nets stays.
 - In one OpenROAD session, a cell swap or pin move made after the first
   estimate of parasitics stops every later repair command (EST-0104), even
   after the estimate is made again. Global route therefore moves registers
@@ -451,8 +480,16 @@ Known weaknesses
   its own timing and hold repair do not see the larger gates; the ECO on
   the routed database does.
 - Each ECO repair round reads the extracted parasitics of both corners
-  again, and eco-6's repair session took 1,533 s; the swaps after the
-  resizer's setup repair check each candidate with a full slew report.
+  again, and eco-8's repair session took 1,917 s beside a sign-off run;
+  the swaps after the resizer's setup repair check each candidate with a
+  full slew report.
+- The ECO's setup pass holds every swapped cell's hold paths to the input
+  paths' margin (9.1 ps in eco-8), not to the lower margin of paths
+  between registers, so it refused c_wdata[222]'s register at 5.0 ps of
+  hold, which eco-8 leaves 1.6 ps short of setup. Own timing runs that
+  read the SDC before the parasitics choose another reference register
+  for the port budgets than sign-off does, and read input hold up to 6.3
+  ps worse (runs/route-8.rst); they were used for setup and slew only.
 - The flow's timer, after a swap, read an input port's net 15 ps short
   until the parasitics were estimated again (probe on grt-19). The ECO
   reads the extracted parasitics again at each round, but the setup
@@ -480,8 +517,8 @@ Commands
 | `make signoff` | the flow to GDS, then `signoff run` (eight jobs) beside the views and the project's own checks; fails if any of them fails |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with pictures and timing reports in build/rru/reports/ |
 | `make stitch cts grt route final gds` | the back-end stages |
-| `make eco` | setup, slew and hold repair of the routed database by threshold-flavour swaps only: `make eco_repair` chooses them against the extracted wires (5_3_eco_repair), and a session of its own puts them onto the routed database with every wire kept (5_3_eco), which the final stage reads; `FINAL_SOURCE=5_route` leaves it out. The ECO that moved cells, with its detailed route, is kept in flow/retired/ as it ran at commit 2ba9197, and no target calls it |
-| `make picture PICTURE_STAGE=6_final` | the layout picture of one stage's database (runs/images/route-7.png) |
+| `make eco` | setup, skew, clock slew, slew and hold repair of the routed database by threshold-flavour swaps only: `make eco_repair` chooses them against the extracted wires (5_3_eco_repair), and a session of its own puts them onto the routed database with every wire kept (5_3_eco), which the final stage reads; `FINAL_SOURCE=5_route` leaves it out. The ECO that moved cells, with its detailed route, is kept in flow/retired/ as it ran at commit 2ba9197, and no target calls it |
+| `make picture PICTURE_STAGE=6_final` | the layout picture of one stage's database (runs/images/route-8.png) |
 | `make views` | the hand-off views of the final database and their read-back (see doc/integration.rst) |
 | `make stage-gates final-checks correlation check-cases` | the project's own checks of the routed block, and their bad inputs |
 | `make fit-rc` | the layer RC fit to OpenRCX on the final database (flow/tech/layer_rc_fit.csv) |
