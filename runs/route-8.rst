@@ -197,23 +197,28 @@ at 69.7 ps.
 
 ``make gds`` in that folder (final stage and GDS), then ``signoff run
 signoff/rru.toml -j 6`` into a folder of its own, beside eco-7's sign-off
-and the own timing runs. Its verdicts when this record was written, about
-45 minutes in:
+and the own timing runs. Its verdicts when this record was written, 4,700
+s in:
 
 .. code-block:: text
 
    PASS  lock, design, size, structure, bench, placement, equiv, crossings, grid,
          coverage, parasitics, corners, gatesim (24 of 24), lvs (7 of 7), power,
-         drc (3 of 3), rtl (7 of 7), mutants
+         drc (3 of 3), rtl (7 of 7), mutants, macros, exceptions, constrained (19 of 19),
+         sdc (22 of 22), ir (2 of 2)
    FAIL  electrical   13 of 14 items passed
            fail pending/slew/*/*: nothing fails under the pending row rru:electrical:slew/*/*: remove the row
    FAIL  slack        35 of 36 items passed
            fail setup/func/SS: -0.001565 ns (at least 0), u_gate.res_entry_channel[0]$_DFF_P_/QN
              to u_control.u_ckpt.c_wdata[222]$_DFF_P_/D; 2 of 53087 endpoints miss, by 0.001943 ns in all
+   OPEN  clocks       20 of 22 items passed
+           fail slew/func/TT: 69.65 ps (at most 60), u_control.u_ckpt.g_staging[5].field_value[1]$_DFF_P_/CLK;
+             1 of 25271 pins over
+           fail slew/shift/TT: the same
 
-Hold passes at every corner in both modes and no pin breaks the slew limit.
-The clocks check, the timing audit, IR drop and routing had not finished,
-so eco-8 has no clock slew verdict from sign-off.
+Hold passes at every corner in both modes and no pin breaks the slew limit;
+the clock slew and setup figures are those of the own timing runs. The
+routing check had not finished, so the run has no final verdict.
 
 What is left
 ------------

@@ -38,10 +38,11 @@ stays open is listed under Open.
 Commit 2dfb0c4 gives the ECO its own setup, skew and clock slew swaps
 after the resizer's (eco-8). On route-8's routed database, in a folder of
 its own, sign-off's slack check reads -1.6 ps at SS on 2 endpoints, and an
-own timing run with sign-off's typical views reads one register clock pin
-over 60 ps at TT: u_ckpt g_staging[5].field_value[1] at 69.7 ps, a
-register 34 um from its clock gate, which no flavour swap mends. Eco-8's
-sign-off run had not finished when this was written, so it has no verdict.
+its clocks check reads one register clock pin over 60 ps at TT: u_ckpt
+g_staging[5].field_value[1] at 69.65 ps, a register 34 um from its clock
+gate, which no flavour swap mends. Every other check of that sign-off run
+passed except the slew row of signoff/pending that it reports stale; its
+routing check had not finished when this was written.
 
 Release 1.0 is commit e05b82d, whose `make signoff` run (route-4) is the
 one full call from a clean checkout: it took the frozen RTL through every
@@ -200,8 +201,8 @@ slew to 0.01 ps. Commit 2dfb0c4 adds the ECO's own swaps: failing paths'
 cells and capturing registers to a faster flavour, the capturing leaf's
 driver to a slower one, and slow clock gates to a faster one, each where
 the other registers keep their margins. On route-8's database (eco-8) they
-reached -1.6 ps on 2 endpoints in sign-off's slack check and one clock pin
-over the limit in the own timing run.
+reached -1.6 ps on 2 endpoints and one clock pin over the limit (69.65
+ps) in sign-off.
 
 RTL freeze
 ----------
@@ -297,7 +298,7 @@ Targets and results
 | Hold | no negative slack at FF and SS | extracted: FF core_clk -6.1 ps, fab_clk +10.4 ps, reg_clk +9.9 ps; SS +15.6 ps | sign-off passes at SS, TT and FF in func and shift: FF +2.0 ps (tc_drain_req into u_gate.u_drain.request); flow's extraction FF core_clk +5.1 ps, fab_clk +11.5 ps, reg_clk +13.7 ps; SS +21.6 ps | sign-off passes at SS, TT and FF in func and shift: FF +4.3 ps; flow's extraction FF core_clk +2.3 ps, fab_clk +11.0 ps, reg_clk +14.6 ps; SS +21.6 ps |
 | Routing | zero router violations, no overflow | global route without overflow; 10 router violations after iteration 25 (3 after iteration 24), all at one macro pin edge | global route without overflow; 0 router violations after iteration 11; sign-off's routing check passes | global route without overflow; 0 router violations after iteration 5; sign-off's routing check passes |
 | DRC, LVS | no class of error beyond a stock block's; clean | DRC: no marker outside the 16 rules that stock blocks break (45,362 markers there, 98 of 486 windows read); LVS (trace of metal and vias to the cells' pins, the kit has no deck): 3 shorts, at the router violations | DRC passes (3 of 3); LVS passes (7 of 7) | DRC passes (3 of 3); LVS passes (7 of 7) |
-| Electrical | Liberty and SDC limits; clock slew at register pins 60 ps at TT | slew over 320 ps on 327 pins at SS (worst 560.8 ps), no capacitance miss; clock slew up to 121.2 ps at TT on 61 of 24,966 register clock pins; port skew 90.7 ps against 58.8 ps on 32 port registers | slew over 320 ps on 31 pins at SS (worst 383.5 ps at wire41492/A), 35 at TT, 88 at FF; no capacitance miss; clock slew up to 73.5 ps at TT on 4 of 25,271 register clock pins; port skew passes | no pin over the slew limit at any corner; no capacitance miss; clock slew up to 72.8 ps at TT on 7 of 25,271 register clock pins (eco-8, own timing run: 1 pin, 69.7 ps); port skew passes |
+| Electrical | Liberty and SDC limits; clock slew at register pins 60 ps at TT | slew over 320 ps on 327 pins at SS (worst 560.8 ps), no capacitance miss; clock slew up to 121.2 ps at TT on 61 of 24,966 register clock pins; port skew 90.7 ps against 58.8 ps on 32 port registers | slew over 320 ps on 31 pins at SS (worst 383.5 ps at wire41492/A), 35 at TT, 88 at FF; no capacitance miss; clock slew up to 73.5 ps at TT on 4 of 25,271 register clock pins; port skew passes | no pin over the slew limit at any corner; no capacitance miss; clock slew up to 72.8 ps at TT on 7 of 25,271 register clock pins (eco-8 in sign-off: 1 pin, 69.65 ps); port skew passes |
 | Stage guard bands | 75, 60, 50 and 0 ps | core_clk +66.8, +0.3, -122.4 and -140.2 ps: all four missed; fab_clk and reg_clk meet all four | core_clk +78.5, +43.5, -37.2 and +10.0 ps: tree and global route missed | core_clk +58.2, +37.0, -50.1 and -22.6 ps: all four missed |
 | Correlation | 50 ps on the 500 worst endpoints, 10% per layer on M2 to M7 | global route +22.2 ps above extraction on average (deviation 11.7 ps), largest +49.8 ps, none beyond 50 ps; capacitance from -3.2% (M6) to +7.6% (M2) | global route (before the ECO) 7.2 ps below extraction (after it) on average, deviation 16.6 ps, largest +53.3 ps, 8 endpoints beyond 50 ps; capacitance -6.2% (M6) to +10.2% (M7, over its 10%) | global route (before the ECO) 11.7 ps below extraction (after it) on average, deviation 17.4 ps, largest -53.6 ps, 3 endpoints beyond 50 ps; capacitance -6.3% (M6) to +5.2% (M7) |
 | IR drop | 3% per rail at 1.5 mW per SRAM | VDD 0.92% (6.45 mV), VSS 1.50% (10.5 mV) at 79.3 mW on the workload (TT), static, from the 108 M9 pin shapes of each rail | VDD 0.99% (6.91 mV), VSS 1.43% (9.98 mV), static | VDD 0.99% (6.91 mV), VSS 1.42% (9.92 mV), static; power 82.99 mW |
@@ -381,12 +382,11 @@ route-8 with eco-7):
   53,087 endpoints, the worst through the free-token search into
   free_token[2], whose capturing register is clocked 63 ps before its
   launching one. The ECO of commit 2dfb0c4 (eco-8) reaches -1.6 ps on 2
-  endpoints on route-8's database in sign-off's slack check; the rest of
-  that sign-off run had not finished when this was written.
+  endpoints on route-8's database in sign-off's slack check.
 - Clocks: clock slew up to 72.8 ps at TT against 60 ps on 7 of 25,271
   register clock pins, behind two ICGx5 gates. Eco-8 gives six gates a
-  faster flavour and leaves one pin over the limit in an own timing run,
-  u_ckpt g_staging[5].field_value[1] at 69.7 ps, a register 34 um from its
+  faster flavour and leaves one pin over the limit in sign-off,
+  u_ckpt g_staging[5].field_value[1] at 69.65 ps, a register 34 um from its
   gate: it must move toward the gate, or the gate be split, before
   detailed routing.
 - Stage gates: core_clk misses all four, +58.2 ps placed against 75,
