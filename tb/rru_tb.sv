@@ -1077,6 +1077,13 @@ module rru_tb;
     ch_can_arm[ch] = 0;
   endfunction
 
+  // the channel runs, has nothing armed and waits for the arm of its next
+  // descriptor, which ch_manual_arm keeps back
+  function automatic bit waits_for_arm(int ch);
+    return ch_open[ch] && !ch_waiting[ch] && ch_can_arm[ch] && !ch_armed[ch] && !ch_arm_queued[ch]
+        && needs_next(ch, ch_desc[ch]);
+  endfunction
+
   task automatic hold_next_beat();
     int n;
     n = 0;
@@ -1837,6 +1844,11 @@ module rru_tb;
     int k;
     int n;
     int token;
+    int k8;
+    int k10;
+    longint errors;
+    logic [31:0] w8 [8];
+    logic [31:0] w10 [8];
     activate(8, 15);
     ch_limit[12] = 1;
     ch_manual_arm[14] = 1;
@@ -1901,6 +1913,63 @@ module rru_tb;
     push_raw(14, ch_epoch[14], 7, 32'hABCD_0000);
     wait_cycles(20);
     ch_manual_arm[14] = 0;
+    wait_cycles(100);
+
+    // a count beat that arms nothing drops its burst, so the next burst stages
+    // only its own fields and every field that it leaves out keeps W's value.
+    // Channel 8 drops a field 5 with a count of 0 and then arms fields 2 and 7;
+    // its count beat with a field 4 is then refused, since channel 8 is armed,
+    // and channel 10 arms fields 2 and 7. The dropped fields 4 and 5 have bit
+    // 12 clear, which every field 1 to 6 of the plan has set.
+    ch_manual_arm[8] = 1;
+    ch_manual_arm[10] = 1;
+    n = 0;
+    while (!(waits_for_arm(8) && waits_for_arm(10))) begin
+      @(posedge core_clk);
+      if (++n > 20000) fatal("channels 8 and 10 never waited for their next arms together");
+    end
+    for (int f = 0; f < 8; f++) begin
+      reg_read(16'h1200 + 16'(8 * 8 + f), w8[f]);
+      reg_read(16'h1200 + 16'(10 * 8 + f), w10[f]);
+    end
+    if (!(waits_for_arm(8) && waits_for_arm(10))) fatal("channels 8 and 10 stopped waiting for their arms while W was read");
+    // the writes of both channels are held until W has been read again, so
+    // that channel 8 stays armed for its refused count beat
+    ch_hold[8] = 1;
+    ch_hold[10] = 1;
+    k8 = ch_desc[8];
+    k10 = ch_desc[10];
+    errors = model.cnt_lo[3];
+    push_raw(8, ch_epoch[8], 5, 32'h0bad_0085);
+    push_raw(8, ch_epoch[8], 7, 32'h0bad_0000);
+    push_arm_beat(8, k8 + 1, 2);
+    push_arm_beat(8, k8 + 1, 7);
+    push_raw(8, ch_epoch[8], 4, 32'h0bad_0084);
+    push_raw(8, ch_epoch[8], 7, 32'h0000_0005);
+    push_arm_beat(10, k10 + 1, 2);
+    push_arm_beat(10, k10 + 1, 7);
+    n = 0;
+    while (ch_arm_queued[8] || ch_arm_queued[10]) begin
+      @(posedge core_clk);
+      if (++n > 2000) fatal("the arms of channels 8 and 10 were not taken");
+    end
+    wait_cycles(10);
+    if (model.cnt_lo[3] != errors + 2)
+      fatal($sformatf("the count of 0 and the refused count of channel 8 made %0d protocol errors, expected 2", model.cnt_lo[3] - errors));
+    for (int f = 0; f < 8; f++) begin
+      reg_read(16'h1200 + 16'(8 * 8 + f), v);
+      if (v !== (f == 2 || f == 7 ? field_value(8, k8 + 1, f) : w8[f]))
+        fatal($sformatf("W field %0d of channel 8 is %h after an arm behind a count of 0, expected %h",
+          f, v, f == 2 || f == 7 ? field_value(8, k8 + 1, f) : w8[f]));
+      reg_read(16'h1200 + 16'(10 * 8 + f), v);
+      if (v !== (f == 2 || f == 7 ? field_value(10, k10 + 1, f) : w10[f]))
+        fatal($sformatf("W field %0d of channel 10 is %h after an arm behind a refused count, expected %h",
+          f, v, f == 2 || f == 7 ? field_value(10, k10 + 1, f) : w10[f]));
+    end
+    ch_hold[8] = 0;
+    ch_hold[10] = 0;
+    ch_manual_arm[8] = 0;
+    ch_manual_arm[10] = 0;
     wait_cycles(100);
 
     // stale epochs, a partial burst cut by another channel, a channel above the count
