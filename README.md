@@ -285,7 +285,10 @@ The changes made since:
 
 The testbench has been extended since the freeze. Since commit 78becbb its
 twelve runs also run at 64 channels against a copy of the RTL
-(tests/channels/run.sh, in `make ci`).
+(tests/channels/run.sh, in `make ci`). Since commit 7669266 the protocol
+run also checks that a count beat of 0 or a refused count beat leaves no
+field staged for the next burst: channels 8 and 10 then arm fields 2 and 7
+alone, and every other field of their W must keep its value.
 
 Targets and results
 -------------------
@@ -345,10 +348,14 @@ Closed, each from route-4 unless stated:
   gate-level simulation, the scan shift of every chain, the final checks
   (SLVT 9.0%), the correlation and the views with their read-back (524 s).
 
-- At commit 3322f4a (the current RTL and bench), sign-off's lock, design,
+- At commit 7669266 (the current RTL and bench), sign-off's lock, design,
   bench, coverage (98.7% of lines, 97.8% of branches) and mutants (28 of
   30, 19 of 20 in control logic) pass, and the twelve runs pass at 64
-  channels (tests/channels/run.sh).
+  channels (tests/channels/run.sh). Sign-off's gate-level simulation of
+  that bench passes all twelve runs on the synthesized netlist from three
+  random starts and from all ones; the routed netlist has not been
+  simulated with it, since no layout was rebuilt at that commit, so the
+  gate-level simulation of route-8 above stands for the bench before it.
 
 - In route-7 with eco-6 (runs/route-7.rst, runs/eco-6.rst), on the
   current RTL: detailed routing with no violation; setup and hold on every
@@ -409,7 +416,7 @@ Known weaknesses
   during a burst of misses a CKPT read of W can return the value before the
   restore for more than 64 cycles after the miss.
 - Mutants survive the bench. The draw changes with the RTL: in the draw of
-  commit 3322f4a (sign-off's mutants check, 28 of 30 and 19 of 20 caught)
+  commit 7669266 (sign-off's mutants check, 28 of 30 and 19 of 20 caught)
   the survivors are 4, 26 and 102. Mutant 4 holds bit 39 of the reset-cycle
   token map (outstanding_reset) at 0. That map only gives the token loaded
   while the core reset is held, which is replaced at the first edge after
