@@ -134,6 +134,46 @@ proc path_parse {text} {
   return [list $slack $launch $capture $pins $nets]
 }
 
+# The ECO after global route swaps cells between threshold flavours, whose
+# outline and pin shapes are the same, and changes no wire. The global-route
+# session gives each cell the routed block's master, so that both sessions
+# time one netlist and the comparison measures the wire estimate alone; in
+# route-8 the ECO's 423 swaps lay between the two readings. A cell of the
+# global route missing from the routed block, or one whose master differs
+# other than by flavour, stops the session. Cells that only the routed block
+# has (fill) are skipped.
+proc take_routed_masters {path} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set masters [dict create]
+  set channel [open $path r]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
+      fail "cannot read the line '$line' of $path"
+    }
+    dict set masters $name $master
+  }
+  close $channel
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      fail "[$inst getName] of the global route is not in the routed block"
+    }
+    set master [[$inst getMaster] getName]
+    set routed [dict get $masters $name]
+    if {$routed eq $master} {
+      continue
+    }
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $master ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $routed ""]} {
+      fail "$name is $master at global route and $routed in the routed block, which is no flavour twin"
+    }
+    $inst swapMaster [$db findMaster $routed]
+    incr swapped
+  }
+  puts "global route: $swapped cells take the routed block's flavour"
+}
+
 # timing sessions, each in its own openroad run
 if {[info exists env(CORRELATION_STEP)]} {
   source flow/scripts/load.tcl
@@ -148,6 +188,7 @@ if {[info exists env(CORRELATION_STEP)]} {
     check_annotation
   } elseif {$step eq "paths_global_route"} {
     read_db $grt_db
+    take_routed_masters [file join $work_dir masters.txt]
     read_constraints
     set_parasitic_estimates
     if {![grt::have_routes]} {
@@ -214,6 +255,12 @@ if {[info exists env(CORRELATION_STEP)]} {
 
   if {$step eq "extracted"} {
     read_db $routed_db
+    # each instance's master, which the global-route session takes over
+    set channel [open [file join $work_dir masters.txt] w]
+    foreach inst [[ord::get_db_block] getInsts] {
+      puts $channel "[$inst getName] [[$inst getMaster] getName]"
+    }
+    close $channel
     read_constraints
     # extract_parasitics leaves timing unannotated, so the SPEF is written and
     # read back
@@ -249,6 +296,7 @@ if {[info exists env(CORRELATION_STEP)]} {
     puts "extracted: [llength $rows] endpoints of [llength $candidates] candidates"
   } else {
     read_db $grt_db
+    take_routed_masters [file join $work_dir masters.txt]
     read_constraints
     set_parasitic_estimates
     if {![grt::have_routes]} {

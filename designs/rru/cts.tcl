@@ -10,6 +10,10 @@ set cts_sink_cluster_diameter 25
 # ICGx4 with 15 registers and ICGx3 with 9 read 60 to 76 ps of leaf slew at
 # TT (route-4), so the sizes step up at fewer registers.
 set clock_gate_max_sinks $cts_sink_cluster_size
+# A group is also cut while one of its registers stands more than this
+# (Manhattan) from the group's centre, where the gate is placed
+# (flow/scripts/clock_gates.tcl).
+set clock_gate_max_reach 20
 set clock_gate_sizes {5 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L}
 # Long nets cut after the tree put up to three more buffers on some trunk
 # branches and not on their neighbours, about 80 ps of skew. Leaf nets are

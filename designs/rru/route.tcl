@@ -33,9 +33,11 @@ set hold_margin_ps 10
 set max_utilization 75
 # Each move at global route costs about 15 s, because the routes of the
 # touched nets are redone. The worst path is repaired here within a budget,
-# and what is left goes to the routed database.
+# and what is left goes to the routed database. In grt-21 the budget of 50
+# moves ended with 84 endpoints failing (-50.1 ps) and the ECO's swaps then
+# stopped at -22.6 ps on the routed block, so the budget is 100 moves.
 set repair_tns_percent 1
-set repair_max_iterations 50
+set repair_max_iterations 100
 
 # detailed route
 # In route-3 (ten threads) the router's count fell to 6 by iteration 4 and

@@ -8,8 +8,33 @@
 # and each copy is placed
 # at the centre of its group. With groups of one leaf cluster, every gate
 # drives its registers directly and sits at the bottom of its branch.
+# A group is also cut while any of its registers stands more than max_reach
+# (Manhattan) from the group's centre, where its gate goes: in route-8 a gate
+# of eight registers within a 25 um box stood 34 um from one of them, whose
+# clock pin read 72.8 ps of slew at TT in sign-off, while its other seven
+# registers, within 12 um of it, read under 60 ps.
 
-proc sink_groups {sinks max_sinks max_extent} {
+# the largest Manhattan distance from the centre of the sinks to one of them
+proc sink_reach {sinks} {
+  if {[llength $sinks] == 0} {
+    return 0.0
+  }
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set reach 0.0
+  foreach sink $sinks {
+    set reach [expr {max($reach, abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y))}]
+  }
+  return $reach
+}
+
+proc sink_groups {sinks max_sinks max_extent max_reach} {
   if {[llength $sinks] < 2} {
     return [list $sinks]
   }
@@ -22,7 +47,7 @@ proc sink_groups {sinks max_sinks max_extent} {
   set xs [lsort -real $xs]
   set ys [lsort -real $ys]
   set extent [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
-  if {[llength $sinks] <= $max_sinks && $extent <= $max_extent} {
+  if {[llength $sinks] <= $max_sinks && $extent <= $max_extent && [sink_reach $sinks] <= $max_reach} {
     return [list $sinks]
   }
   set index 1
@@ -31,8 +56,8 @@ proc sink_groups {sinks max_sinks max_extent} {
   }
   set sorted [lsort -real -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_extent] \
-    [sink_groups [lrange $sorted $half end] $max_sinks $max_extent]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_extent $max_reach] \
+    [sink_groups [lrange $sorted $half end] $max_sinks $max_extent $max_reach]]
 }
 
 # gate cell for a group of registers
@@ -45,7 +70,7 @@ proc gate_cell_for {sizes count} {
   return [lindex $sizes end]
 }
 
-proc split_clock_gates {max_sinks max_extent sizes} {
+proc split_clock_gates {max_sinks max_extent max_reach sizes} {
   set db [ord::get_db]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set block [ord::get_db_block]
@@ -58,6 +83,8 @@ proc split_clock_gates {max_sinks max_extent sizes} {
 
   set copies 0
   set split 0
+  set plain 0
+  set worst_reach 0.0
   foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -67,7 +94,12 @@ proc split_clock_gates {max_sinks max_extent sizes} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    set groups [sink_groups $sinks $max_sinks [expr {$max_extent * $dbu}]]
+    set groups [sink_groups $sinks $max_sinks [expr {$max_extent * $dbu}] [expr {$max_reach * $dbu}]]
+    # the groups that the count and the box alone would give
+    incr plain [llength [sink_groups $sinks $max_sinks [expr {$max_extent * $dbu}] 1e18]]
+    foreach group $groups {
+      set worst_reach [expr {max($worst_reach, [sink_reach $group] / $dbu)}]
+    }
     if {[llength $groups] < 2} {
       $gate swapMaster [$db findMaster [gate_cell_for $sizes [llength $sinks]]]
       continue
@@ -115,5 +147,7 @@ proc split_clock_gates {max_sinks max_extent sizes} {
       incr copies
     }
   }
-  puts "clock gates: $split gates split to at most $max_sinks registers within $max_extent um, $copies copies added"
+  puts "clock gates: $split gates split to at most $max_sinks registers within $max_extent um and $max_reach um of their centre, $copies copies added"
+  puts [format "clock gates: %d groups, %d of them for the reach; largest reach %.1f um" \
+    [expr {[llength $gates] + $copies}] [expr {[llength $gates] + $copies - $plain}] $worst_reach]
 }

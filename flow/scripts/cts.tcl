@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] clock_gates.tcl]
-split_clock_gates $clock_gate_max_sinks $cts_sink_cluster_diameter $clock_gate_sizes
+split_clock_gates $clock_gate_max_sinks $cts_sink_cluster_diameter $clock_gate_max_reach $clock_gate_sizes
 
 # Each enable now drives every copy of its gate, so the enable nets are
 # buffered before the tree.

@@ -76,7 +76,7 @@ repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps \
 set port_hold_margin_ps [expr {$eco_hold_margin_ps + [port_reference_offset fast]}]
 # what the resizer left: failing paths' cells and registers, then the
 # capturing leaf's clock driver, then the drivers of slow clock pins
-set setup_swaps [flavour_setup_repair $port_hold_margin_ps $eco_setup_rounds read_routed_parasitics]
+set setup_swaps [flavour_setup_repair $eco_hold_margin_ps $port_hold_margin_ps $eco_setup_rounds read_routed_parasitics]
 set skew_swaps [flavour_skew_repair $eco_setup_margin_ps $port_hold_margin_ps $eco_skew_rounds read_routed_parasitics]
 set clock_slew_swaps [flavour_clock_slew_repair $eco_clock_slew_slow_ps $eco_setup_margin_ps $port_hold_margin_ps \
                         $eco_clock_slew_rounds read_routed_parasitics]

@@ -338,6 +338,44 @@ proc instance_hold_slack {inst} {
   return $worst
 }
 
+# Worst hold slack, over both corners, of the paths from input ports
+# through (or, at a register's data pins, to) any signal pin of an
+# instance, and of all paths through it: the pair {port all}. The second
+# stands for the paths between registers wherever it is lower than the
+# first, and is otherwise no lower than theirs.
+proc instance_hold_split {inst} {
+  set port 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND CLOCK} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set to [expr {[$iterm isInputSignal] && [[$inst getMaster] isSequential] ? "-to" : "-through"}]
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] $to $pin \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$slack ne "" && $slack ne "INF" && $slack < $port} {
+        set port $slack
+      }
+    }
+  }
+  return [list $port [instance_hold_slack $inst]]
+}
+
+# Whether a swap keeps hold: paths from input ports keep port_margin (or
+# their slack from before, if lower), and the others hold_margin.
+proc hold_split_keeps {before after hold_margin port_margin} {
+  lassign $before port_before all_before
+  lassign $after port_after all_after
+  if {$port_after < min($port_before, $port_margin) - 1e-3} {
+    return 0
+  }
+  if {$all_after < $port_after - 1e-3 && $all_after < min($all_before, $hold_margin) - 1e-3} {
+    return 0
+  }
+  return 1
+}
+
 proc pin_setup_slack {pin_name} {
   set slack [get_property [get_pins $pin_name] slack_max]
   if {$slack eq "" || $slack eq "INF"} {
@@ -391,11 +429,13 @@ proc registers_keep {block snapshot setup_margin hold_margin slew_pins} {
 # flavours on route-8's failing paths and swapped no register there: every
 # cell of a path that still fails at the slow corner, its launching
 # and capturing registers among them, takes the next faster flavour where
-# the endpoint's slack improves, every path through the cell keeps the hold
-# margin (or its hold slack from before, if lower) and no pin more breaks
-# its slew limit; the swap is undone where not. Rounds as in the hold
-# repair.
-proc flavour_setup_repair {hold_margin max_rounds refresh} {
+# the endpoint's slack improves, the paths through the cell keep their
+# hold margins as hold_split_keeps judges (input paths port_hold_margin,
+# the others hold_margin) and no pin more breaks its slew limit; the swap
+# is undone where not. In eco-8 one margin of 9.1 ps for every path refused
+# c_wdata[222]'s register at 5.0 ps of hold between registers. Rounds as in
+# the hold repair.
+proc flavour_setup_repair {hold_margin port_hold_margin max_rounds refresh} {
   set block [ord::get_db_block]
   set swaps 0
   set tried [dict create]
@@ -432,14 +472,14 @@ proc flavour_setup_repair {hold_margin max_rounds refresh} {
         }
         dict set tried $name,$faster 1
         set before [pin_setup_slack $endpoint]
-        set hold_before [instance_hold_slack $inst]
+        set hold_before [instance_hold_split $inst]
         swap_flavour $inst $faster
         set after [pin_setup_slack $endpoint]
-        set hold_after [instance_hold_slack $inst]
-        if {$after <= $before || $hold_after < min($hold_before, $hold_margin) - 1e-3
+        set hold_after [instance_hold_split $inst]
+        if {$after <= $before || ![hold_split_keeps $hold_before $hold_after $hold_margin $port_hold_margin]
             || [llength [slew_violator_pins]] > $slew_pins} {
-          puts [format "eco: setup at %s: %s %s -> %s undone, endpoint %.1f -> %.1f ps, hold %.1f ps" \
-            $endpoint $name $master_name $faster $before $after $hold_after]
+          puts [format "eco: setup at %s: %s %s -> %s undone, endpoint %.1f -> %.1f ps, hold %.1f ps from ports, %.1f ps in all" \
+            $endpoint $name $master_name $faster $before $after {*}$hold_after]
           swap_flavour $inst $master_name
           continue
         }

@@ -12,8 +12,52 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Fanout: the three nets whose loads broke the slew limit in eco-6's
+# sign-off (61 to 103 loads) were built by this repair when it cut long and
+# slow nets; a limit of 48 on every net split 535 nets and cost placement
+# 20.3 ps (grt-21 against grt-19). Repair therefore runs once without the
+# limit, and again with it on the nets of more loads that the first pass
+# built, every other net held.
+set block [ord::get_db_block]
+set synthesized [dict create]
+foreach inst [$block getInsts] {
+  dict set synthesized [$inst getName] 1
+}
+repair_design -max_wire_length $max_wire_length_um -max_utilization $max_utilization
+set held {}
+set built 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  incr loads [llength [$net getBTerms]]
+  if {$loads <= $max_fanout} {
+    continue
+  }
+  if {$driver ne "" && ![dict exists $synthesized [$driver getName]]} {
+    incr built
+  } else {
+    lappend held $net
+  }
+}
+puts "placement: $built nets of more than $max_fanout loads built by repair, [llength $held] others held"
+foreach net $held {
+  $net setDoNotTouch 1
+}
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length_um -max_utilization $max_utilization
+foreach net $held {
+  $net setDoNotTouch 0
+}
 detailed_placement
 estimate_parasitics -placement
 
