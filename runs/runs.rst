@@ -689,3 +689,27 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 20,154.4
      - 125,638
      - route-8.rst
+   * - place-2
+     - 73f9c70 (route-8's flow)
+     - placement only, build folder from synthesis
+     - +58.2 (grt-21's figure repeated)
+     - 0
+     - n/a
+     - 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - route-9.rst
+   * - grt-22
+     - 3a32893
+     - placement to global route, build folder from synthesis: fanout
+       limit on the nets placement repair builds, clock gates split by
+       reach, global-route repair budget 100
+     - +73.6 / +41.1 / -42.7 (-200.2 before repair)
+     - 0 / 0 / -783.7
+     - n/a / +1.2 / +10.0
+     - 0
+     - n/a
+     - 19,886.9
+     - 124,437
+     - route-9.rst
