@@ -472,12 +472,22 @@ proc flavour_setup_repair {hold_margin port_hold_margin max_rounds refresh} {
         }
         dict set tried $name,$faster 1
         set before [pin_setup_slack $endpoint]
-        set hold_before [instance_hold_split $inst]
         swap_flavour $inst $faster
         set after [pin_setup_slack $endpoint]
-        set hold_after [instance_hold_split $inst]
-        if {$after <= $before || ![hold_split_keeps $hold_before $hold_after $hold_margin $port_hold_margin]
-            || [llength [slew_violator_pins]] > $slew_pins} {
+        # Every path through the cell keeps the port margin, the larger one,
+        # in most swaps; only where it does not are input paths and the
+        # others read apart, before and after the swap, since that search
+        # takes minutes on this block.
+        set keeps_hold [expr {[instance_hold_slack $inst] >= $port_hold_margin - 1e-3}]
+        set hold_after [list [instance_hold_slack $inst] [instance_hold_slack $inst]]
+        if {$after > $before && !$keeps_hold} {
+          swap_flavour $inst $master_name
+          set hold_before [instance_hold_split $inst]
+          swap_flavour $inst $faster
+          set hold_after [instance_hold_split $inst]
+          set keeps_hold [hold_split_keeps $hold_before $hold_after $hold_margin $port_hold_margin]
+        }
+        if {$after <= $before || !$keeps_hold || [llength [slew_violator_pins]] > $slew_pins} {
           puts [format "eco: setup at %s: %s %s -> %s undone, endpoint %.1f -> %.1f ps, hold %.1f ps from ports, %.1f ps in all" \
             $endpoint $name $master_name $faster $before $after {*}$hold_after]
           swap_flavour $inst $master_name
