@@ -28,7 +28,8 @@ of one run, each in its own OpenROAD process:
      - the 500 worst endpoints at the slow corner in every path group, and
        the worst slack of each clock
    * - global route
-     - ``estimate_parasitics -global_routing`` on 5_1_grt.odb
+     - ``estimate_parasitics -global_routing`` on 5_1_grt.odb, each cell
+       given its master in 6_final.odb
      - the slack of the same 500 endpoints
    * - layer fit
      - OpenRCX on 6_final.odb, net by net (flow/tech/fit_rc.tcl)
@@ -39,8 +40,12 @@ of one run, each in its own OpenROAD process:
      - the worst path to each of the ten endpoints furthest apart, with
        input pins, net capacitance and the lengths of both routes
 
-Global route's netlist is the routed one, because no stage after global
-route changes cells. Its slack is compared endpoint by endpoint, and each of
+Global route's netlist is the routed one. The only stage after global
+route that changes cells is the ECO, which swaps them between threshold
+flavours of one outline and pin shapes; the global-route session gives
+each cell the master it has in 6_final.odb before it times, and stops if a
+cell of the global route is missing from the final block or its master
+differs other than by flavour. Its slack is compared endpoint by endpoint, and each of
 the ten endpoints furthest apart is compared pin by pin along the routed
 path, so that the difference splits into launch clock, capture clock, wire
 delay and cell delay. The limits are the specification's: global-route slack

@@ -522,3 +522,24 @@ says so.
        needs a move or a split gate before detailed routing (open).
      - eco-8 (runs/route-8.rst): in sign-off setup -1.6 ps on 2 endpoints
        and one clock pin over the limit (69.65 ps); not signed off
+   * - 49
+     - Route-8's placement lost 20.3 ps to a fanout limit of 48 on every
+       net, 535 of them, where the slew misses it was meant for lay on
+       nets that placement repair builds; its global route ended at -50.1
+       ps with 84 endpoints failing after 50 moves of repair; one register
+       stood 34 um from its clock gate (72.8 ps of clock slew at TT); the
+       ECO's setup pass held paths between registers to the input paths'
+       hold margin; and the correlation compared global route before the
+       ECO's flavour swaps with the extraction after them.
+     - serious
+     - Placement repair runs without the limit, then with it on the nets
+       of more loads that it built, every other net held; the tree stage
+       also splits a gate's group while one of its registers stands more
+       than 20 um from the group's centre; global route's repair has 100
+       moves; the ECO's setup pass holds input paths to the port margin
+       and others to its hold margin; the correlation's global-route
+       session takes the routed block's flavours first (commit 3a32893).
+     - grt-22, route-9 and eco-9 (runs/route-9.rst): placement +73.6 ps,
+       tree +41.1 ps, global route -42.7 ps, detailed routing with no
+       violation; own timing run at TT on the routed block: no register clock pin over
+       60 ps (54.80 ps); the ECO and sign-off not finished (open)

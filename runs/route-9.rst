@@ -28,7 +28,11 @@ put the limit of 48 on every net, which split 535 nets, mostly
 synthesized nets of 49 or more loads, and cost placement 20.3 ps. Commit
 3a32893 runs the placement repair once without the limit, then again
 with it on the nets of more than 48 loads whose driver the first pass
-added, every other net held (odb's do-not-touch, cleared after):
+added, every other net held (odb's do-not-touch, cleared after). Grt-22's
+placement was run a second time to write its hash and picture, since
+xvfb-run had been missing, with the command replaced by one that does
+nothing; that overwrote its time file, and the database's time stamp
+puts the stage at about 600 s:
 
 .. code-block:: text
 
@@ -39,6 +43,7 @@ added, every other net held (odb's do-not-touch, cleared after):
    synthesized nets over 48 held      none                       522
    timing repair, start               -285.1 ps, 4,019 failing   -101.5 ps, 2,653 failing
    placement, core_clk SS             +58.2 ps                   +73.6 ps
+   stage time                         491 s                      about 600 s
 
 Clock gates by reach
 --------------------
@@ -87,3 +92,106 @@ free-token search (u_tokens clear_token[3] to free_token[2], 27 levels,
 resolved entry's channel into u_tokens' allocation gates (-25.1 ps) and
 the input tl_wr_ready into u_gate.u_output's 78 split gates (8 levels,
 -22.5 ps). Every layer's usage is under 59% (M2 58.7%, M7 7.9%).
+
+.. image:: images/grt-22_congestion.png
+
+The picture is the stage's own congestion map after its first route,
+before repair (reports/5_1_grt_congestion.png), scaled to 1,000 pixels and
+128 colours with ImageMagick's convert; its colours are relative to the
+most used edge, and no edge overflows.
+
+Detailed routing (route-9)
+--------------------------
+
+``make route`` on grt-22's database, ten threads, on a machine of 47 GB
+with 16 GB of swap. The router converged after iteration 5 with no
+violation left (route-8: also after iteration 5), in 9,420 s with pin
+access (route-8: 7,328 s), at a peak of 46.7 GB resident:
+
+.. code-block:: text
+
+   iteration  violations    elapsed    peak (MB)
+   0               45338   00:37:44        41174
+   1                6361   00:54:09        42607
+   2                4624   00:35:12        41991
+   3                 254   00:17:43        41312
+   4                  31   00:02:13        40805
+   5                   0   00:00:48        40805
+
+.. image:: images/route-9.png
+
+The picture is ``make picture PICTURE_STAGE=5_route`` (the routed
+database before the ECO), scaled to 1,000 pixels and 128 colours with
+ImageMagick's convert.
+
+Clock slew at TT on the routed block
+------------------------------------
+
+An own timing run (OpenROAD, the kit's TT Liberty views of every flavour,
+the SDC of the functional mode with propagated clocks, and the flow's
+extraction of route-9, 5_3_eco_routed.spef, on 5_route.odb; the script
+stays outside the repository), the way route-8's own runs matched
+sign-off's clock slew to 0.01 ps:
+
+.. code-block:: text
+
+   register clock pins             25,271 (route-8: 25,271)
+   pins over 60 ps at TT           0 (route-8 with eco-7 in sign-off: 7)
+   worst                           54.80 ps, u_gate.g_entry[6].data[242]
+                                   (route-8 with eco-7: 72.84 ps; route-6: 61.3 ps)
+
+No pin reads over the limit, route-8's seven among them. The ECO's
+swaps change the drivers' flavours after this reading; sign-off has not
+judged this block.
+
+Eco-9: the ECO on route-9
+-------------------------
+
+``make gds`` at commit 3a32893 started the ECO's repair session. Before
+repair the flow's extraction read:
+
+.. code-block:: text
+
+   corner   clock         setup WNS      setup TNS    failing     hold WNS
+   slow     core_clk          -72.3        -4485.8        254         20.5
+   slow     fab_clk           181.5            0.0          0         34.5
+
+The resizer's threshold swap (482 swaps) took core_clk at SS to -6.5 ps.
+The ECO's own setup pass then looked up the input paths through each
+candidate cell apart from the others, to hold them to their own margin,
+and that search took two to three minutes a cell (two swaps in four
+minutes), so the run was stopped. Commit 1a37c39 makes that search only
+where a swap leaves the cell under the port margin on some path, and
+``make gds`` at that commit ran the stage again from its start. When this
+record was written its resizer had again reached -6.5 ps, and its setup
+pass had made seven swaps:
+
+.. code-block:: text
+
+   free_token[3]   its register to SLVT -6.5 -> -2.1 ps, a NOR3x1 to LVT -2.1 -> +5.1 ps
+   c_wdata[173]    its register to SLVT -1.3 -> +4.1 ps
+   c_wdata[206]    its register to SLVT -0.8 -> +4.5 ps
+   c_wdata[165]    its register to SLVT -0.6 -> +4.7 ps
+
+Its skew and clock slew passes made no swap, and its slew pass gave the
+SLVT flavour to two BUFx10 drivers of placement nets (place27258,
+place25796). Its hold pass was running; the session's own end report,
+the final stage, the GDS and sign-off had not run, so eco-9 has no final
+figures.
+
+Checks of the correlation's new step
+------------------------------------
+
+The global-route session of ``make correlation`` now gives each cell of
+5_1_grt.odb its master in the routed block first. Run on grt-22's
+database with a planted list of masters, it stopped as it should:
+
+.. code-block:: text
+
+   place27128 listed as INVx1 (no flavour twin of BUFx2)
+     FLOW ERROR: place27128 is BUFx2_ASAP7_75t_L at global route and INVx1_ASAP7_75t_L
+     in the routed block, which is no flavour twin
+   place27128 left out of the list
+     FLOW ERROR: place27128 of the global route is not in the routed block
+
+The check itself has not run on route-9, which has no final database yet.

@@ -713,3 +713,14 @@ taps or macros. Synthesis rows are timed with ideal clocks and no wires.
      - 19,886.9
      - 124,437
      - route-9.rst
+   * - route-9
+     - 3a32893 on grt-22's database
+     - detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations after iteration 5 (9,420 s, 46.7 GB)
+     - 19,886.9
+     - 124,437
+     - route-9.rst
