@@ -175,7 +175,8 @@ pass had made seven swaps:
 
 Its skew and clock slew passes made no swap, and its slew pass gave the
 SLVT flavour to two BUFx10 drivers of placement nets (place27258,
-place25796). Its hold pass was running; the session's own end report,
+place25796). Its hold pass was running, with 40 swaps to a slower
+flavour made when this record was written; the repair session's own end report,
 the final stage, the GDS and sign-off had not run, so eco-9 has no final
 figures.
 
